@@ -39,7 +39,27 @@ setattr -set keep 1 w:* a:keep %i %ci1 c:* %i
 # Generic synthesis, flat
 # The state machines keep their encoding and every register its RTL name, so
 # equivalence pairs registers by name.
-synth -top $top -flatten -nofsm -noabc
+# The coarse steps are spelled out for one change: memory_share must not widen
+# the ports of unpacked arrays, or memory_map names each flop after a group of
+# words (group_count[0][39]_reg) instead of its RTL element and bit.
+synth -top $top -flatten -nofsm -noabc -run :coarse
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap -nowiden -nordff
+opt_clean
+synth -top $top -flatten -nofsm -noabc -run fine:
 opt_clean -purge
 tee -o $out/generic_stat.txt stat
 
@@ -57,8 +77,9 @@ abc -D $period {*}$liberty {*}$dont_use
 opt_clean -purge
 
 # Constants and feed-throughs
-hilomap -singleton -locell {*}$::env(SYNTH_TIE_LO) -hicell {*}$::env(SYNTH_TIE_HI)
-splitnets -ports
+# Each constant pin gets a tie cell of its own: one shared tie cell spans the
+# die and gives slews of several nanoseconds. Ports stay buses as in the RTL.
+hilomap -locell {*}$::env(SYNTH_TIE_LO) -hicell {*}$::env(SYNTH_TIE_HI)
 insbuf -buf {*}$::env(SYNTH_BUFFER)
 opt_clean -purge
 check

@@ -37,6 +37,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched after global placement"
 
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register bridge answers only OKAY or SLVERR, both with bit 0 low"
+
+[[allow]]
+what = "unread_input"
+names = ["mac_desc_data[57]", "mac_desc_data[58]", "mac_desc_data[59]", "mac_desc_data[60]",
+         "mac_desc_data[61]", "mac_desc_data[62]", "mac_desc_data[63]"]
+reason = "descriptor bits 63 to 57 are reserved as zero and nothing reads them"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
