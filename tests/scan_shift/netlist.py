@@ -26,6 +26,7 @@ def tokens(text):
 class Netlist:
     def __init__(self, path):
         self.ports = {}
+        self.vectors = set()
         self.instances = {}
         self.assigns = []
         text = Path(path).read_text()
@@ -50,6 +51,7 @@ class Netlist:
                 if width is None:
                     self.ports[name] = word
                 else:
+                    self.vectors.add(name)
                     for bit in range(width[1], width[0] + 1):
                         self.ports[f"{name}[{bit}]"] = word
             return
@@ -102,7 +104,8 @@ def write_wrapper(source, netlist_out, wrapper_out, inner="bsync_gates"):
     text = text[:match.start(1)] + inner + text[match.end(1):]
     Path(netlist_out).write_text(text)
 
-    ports = Netlist(netlist_out).ports
+    netlist = Netlist(netlist_out)
+    ports = netlist.ports
     groups = {}
     for name, direction in ports.items():
         bus = re.fullmatch(r"(.+)\[(\d+)\]", name)
@@ -120,9 +123,12 @@ def write_wrapper(source, netlist_out, wrapper_out, inner="bsync_gates"):
             declarations.append(f"  {kind} [{len(bits) - 1}:0] {base}")
     lines.append(",\n".join(declarations))
     lines.append(");")
-    connections = []
+    # Bus ports connect whole; bit-blasted ones bit by bit, by escaped name
+    connections = [f"    .{base} ({base})" for base in groups if base in netlist.vectors]
     for name in ports:
         bus = re.fullmatch(r"(.+)\[(\d+)\]", name)
+        if bus and bus.group(1) in netlist.vectors:
+            continue
         signal = f"{bus.group(1)}[{bus.group(2)}]" if bus else name
         connections.append(f"    .\\{name} ({signal})")
     lines.append(f"  {inner} gates (\n" + ",\n".join(connections) + "\n  );")
