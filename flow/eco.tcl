@@ -25,7 +25,8 @@ set before [slack $check]
 set lines [list [format "%s %s WNS before %.1f ps" $::env(ECO_SCENE) $check $before]]
 
 # Repair and reroute only what changed
-# A database whose slack is met goes on unchanged.
+# A database whose slack is met goes on unchanged: it is copied, not written
+# from this session, whose extraction has dropped the router's patches.
 set margin [expr {$check eq "setup" ? $::env(REPAIR_SETUP_MARGIN_PS) : $::env(REPAIR_HOLD_MARGIN_PS)}]
 if {$before < 0} {
   if {$check eq "setup"} {
@@ -58,15 +59,20 @@ if {$before < 0} {
   if {[file exists $out/drc.$check.rpt]} {
     set drc_count [llength [regexp -all -inline -line {^\s*violation type} [read [open $out/drc.$check.rpt]]]]
   }
+
+  # Database before extraction
+  # extract_parasitics rewrites every wire without the router's patches, so a
+  # database written after it breaks minimum area and corner spacing.
+  write_db $::env(ECO_OUTPUT)
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   lappend lines "$rerouted nets routed again"
   lappend lines [format "%s %s WNS after %.1f ps" $::env(ECO_SCENE) $check [slack $check]]
   lappend lines "DRC violations $drc_count"
 } else {
   lappend lines "nothing to repair"
+  file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
 }
 stage_report $out/eco.$check.txt $start $lines
-write_db $::env(ECO_OUTPUT)
 if {[info exists drc_count] && $drc_count} {
   error "eco: $drc_count DRC violations after rerouting"
 }
