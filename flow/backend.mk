@@ -13,12 +13,12 @@ BACKEND_VARS   = $(call stage_settings,DESIGN_NAME PLATFORM_DIR SLOW_LIB_FILES F
 
 # Repair scenes and margins
 # Setup repair sees func_25g at the slow corner and scan_shift at the fast
-# one, and hold at the fast corner of func_25g comes in a session of its own:
-# with two corners of one mode loaded, the forwarded clocks take the slow
-# corner's latency against the fast corner's data. func_12g5 has twice the
-# period on the same tree, and shift has 5 ns for setup. Every mode is
-# reported at both corners.
-export REPAIR_SCENES          := scan_shift:fast func_25g:slow
+# one. Hold at the fast corner comes from func_12g5, which has the same tree
+# and the same hold paths as func_25g: with two corners of one mode loaded,
+# the forwarded clocks take the slow corner's latency against the fast
+# corner's data. The clock tree stage also repairs hold in func_25g at the
+# fast corner in a session of its own. Every mode is reported at both corners.
+export REPAIR_SCENES          := scan_shift:fast func_25g:slow func_12g5:fast
 export HOLD_SCENES            := func_25g:fast
 export REPAIR_SETUP_MARGIN_PS := 10
 export REPAIR_HOLD_MARGIN_PS  := 10

@@ -196,68 +196,106 @@ foreach inst $head {
 }
 
 # Root gates
-# Each goes on the trunk line along the top of the banks, at the mean x of
-# its registers, and takes an SLVT cell strong enough to drive its own tree.
+# The root gates and the ungated branch's tap stand in one row at the centre
+# of their registers, and take SLVT cells strong enough to drive their trees.
 set root_gate_cell ICGx4_ASAP7_75t_SL
-set trunk_y [expr {$head_y + 2.0}]
+set core_clk_net [$block findNet core_clk]
 set root_gates {}
-foreach iterm [[$block findNet core_clk] getITerms] {
+foreach iterm [$core_clk_net getITerms] {
   set inst [$iterm getInst]
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend root_gates $inst
   }
 }
-foreach gate $root_gates {
-  set sum 0.0
-  set count 0
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set sum [expr {$sum + [lindex [center [$iterm getInst]] 0]}]
-      incr count
-    }
-  }
-  $gate swapMaster [master $root_gate_cell]
-  $gate setLocation [dbu [expr {$sum / $count}]] [dbu $trunk_y]
-  $gate setPlacementStatus PLACED
-}
-
-# Ungated branch
-# The registers straight on core_clk get a tap buffer of their own at their
-# centre, so that every branch of core_clk starts at one pin: a root gate's
-# clock input or this tap. Each branch can then be delayed as a whole.
-set core_clk_net [$block findNet core_clk]
-set ungated_net [odb::dbNet_create $block clock_ungated]
-set ungated_tap [odb::dbInst_create $block [master BUFx24_ASAP7_75t_SL] clock_ungated_tap]
 set sum_x 0.0
 set sum_y 0.0
 set count 0
+foreach net [concat [lmap gate $root_gates {[$gate findITerm GCLK] getNet}] [list $core_clk_net]] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" &&
+        ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [center [$iterm getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+}
+set hub_x [expr {$sum_x / $count}]
+set hub_y [expr {$sum_y / $count}]
+foreach gate $root_gates {
+  $gate swapMaster [master $root_gate_cell]
+}
+
+# Ungated branch
+# The registers straight on core_clk get a tap buffer of their own, so that
+# every branch of core_clk starts at one pin: a root gate's clock input or
+# this tap. Each branch can then be delayed as a whole.
+set ungated_net [odb::dbNet_create $block clock_ungated]
+set ungated_tap [odb::dbInst_create $block [master BUFx24_ASAP7_75t_SL] clock_ungated_tap]
 foreach iterm [$core_clk_net getITerms] {
   set inst [$iterm getInst]
   if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK" ||
       [string match ICG* [[$inst getMaster] getName]]} continue
-  lassign [center $inst] x y
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
-  incr count
   $iterm disconnect
   $iterm connect $ungated_net
 }
 [$ungated_tap findITerm A] connect $core_clk_net
 [$ungated_tap findITerm Y] connect $ungated_net
-$ungated_tap setLocation [dbu [expr {$sum_x / $count}]] [dbu [expr {$sum_y / $count}]]
-$ungated_tap setPlacementStatus PLACED
+
+# Trunk
+# A buffer beside the combining gate drives one wire to a hub buffer at the
+# centre, which drives the row of root gates. Left to the builder's long-wire
+# repair, the trunk became a chain of four buffers and 80 ps.
+set trunk_driver [odb::dbInst_create $block [master BUFx24_ASAP7_75t_SL] clock_trunk_driver]
+set trunk_hub [odb::dbInst_create $block [master BUFx24_ASAP7_75t_SL] clock_trunk_hub]
+set spine_net [odb::dbNet_create $block clock_trunk_spine]
+set trunk_net [odb::dbNet_create $block clock_trunk]
+foreach iterm [$core_clk_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $trunk_net
+  }
+}
+[$trunk_driver findITerm A] connect $core_clk_net
+[$trunk_driver findITerm Y] connect $spine_net
+[$trunk_hub findITerm A] connect $spine_net
+[$trunk_hub findITerm Y] connect $trunk_net
+lassign [center $combine] x y
+$trunk_driver setLocation [dbu [expr {$x + 1.0}]] [dbu [expr {$y - 0.27}]]
+$trunk_driver setPlacementStatus PLACED
+lappend head $trunk_driver
+
+set row [concat [list $trunk_hub] $root_gates [list $ungated_tap]]
+set row_width 0.0
+foreach inst $row {
+  set row_width [expr {$row_width + [um [[$inst getMaster] getWidth]] + 0.2}]
+}
+set offset [expr {$hub_x - $row_width / 2}]
+foreach inst $row {
+  $inst setLocation [dbu $offset] [dbu $hub_y]
+  $inst setPlacementStatus PLACED
+  set offset [expr {$offset + [um [[$inst getMaster] getWidth]] + 0.2}]
+}
 detailed_placement
 check_placement
 
-# The tree builder moves a tree's driver toward its sinks unless it is fixed
-foreach inst [concat $head $root_gates [list $ungated_tap]] {
-  $inst setPlacementStatus FIRM
+# SRAM clock pins
+# The banks and shift tables come off their nets here and join the register
+# tree once it is built, so that the builder makes no macro tree for them.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    dict set srams $inst [$pin getNet]
+    $pin disconnect
+  }
 }
 
-# SRAM clock pins
-# The builder puts the banks on a macro tree of its own in each branch and
-# clocks them ahead of their registers. We keep that lead: the banks' inputs
-# need 50 ps of hold at every corner, and their read data gains the time.
+# The tree builder moves a tree's driver toward its sinks unless it is fixed
+foreach inst [concat $head $row] {
+  $inst setPlacementStatus FIRM
+}
 
 # Tree
 # The builder gets every net that reaches a register clock pin. Left to find
@@ -278,9 +316,8 @@ clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_SL \
   -sink_clustering_enable \
   -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 50 \
+  -sink_clustering_max_diameter 40 \
   -distance_between_buffers 100 \
-  -repair_clock_nets \
   -apply_ndr none
 estimate_parasitics -placement
 sta::set_cmd_scene [sta::find_scene [lindex $scenes 0]]
@@ -382,51 +419,6 @@ proc branch_mean {inst} {
   return [expr {$count ? $sum / $count : 0.0}]
 }
 
-# Branch balance
-# The builder balances no branch against another, so the early branches get
-# delay buffers ahead of their root pin until their mean arrival is within a
-# few picoseconds of the latest branch's.
-set delay_cell [master BUFx2_ASAP7_75t_SL]
-set branches [concat $root_gates [list $ungated_tap]]
-set pads 0
-for {set round 0} {$round < 4} {incr round} {
-  sta::worst_slack_cmd max
-  set means {}
-  foreach inst $branches {
-    dict set means $inst [branch_mean $inst]
-  }
-  set target [tcl::mathfunc::max {*}[dict values $means]]
-  set changed 0
-  dict for {inst mean} $means {
-    set deficit [expr {$target - $mean}]
-    set steps [expr {int(round($deficit / 18.0))}]
-    for {set step 0} {$step < $steps} {incr step} {
-      set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
-      set upstream [$pin getNet]
-      set pad [odb::dbInst_create $block $delay_cell clock_pad_$pads]
-      set net [odb::dbNet_create $block clock_pad_net_$pads]
-      $pin disconnect
-      $pin connect $net
-      [$pad findITerm A] connect $upstream
-      [$pad findITerm Y] connect $net
-      set box [$inst getBBox]
-      $pad setLocation [$box xMin] [$box yMin]
-      $pad setPlacementStatus PLACED
-      incr pads
-      set changed 1
-    }
-  }
-  if {!$changed} break
-  detailed_placement
-  estimate_parasitics -placement
-}
-set balance_report {}
-sta::worst_slack_cmd max
-foreach inst $branches {
-  lappend balance_report [format "branch %s mean %.1f ps" [$inst getName] [branch_mean $inst]]
-}
-lappend balance_report "delay buffers $pads"
-
 # Registers that drive an SRAM's inputs
 proc channel_registers {sram} {
   set found {}
@@ -486,6 +478,161 @@ proc nearest_leaf_parent {root inst} {
   return $best
 }
 
+# Trunk rule
+# Every net of the core_clk tree longer than a leaf's reach gets double
+# spacing, and double width on M7. M4 to M6 take rectangles only, and the
+# router left about 300 jogs of double-width wire on M4 and M5 that broke it.
+create_ndr -name clock_trunk \
+  -width {M4 0.024 M5 0.024 M6 0.032 M7 0.064} \
+  -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set core_tree {}
+set pending [list [$block findNet core_clk]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend core_tree $net
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[$load getMaster] getName]] &&
+        [$load getFirstOutput] ne "NULL" && [[$load getFirstOutput] getNet] ne "NULL"} {
+      set output [[$load getFirstOutput] getNet]
+      if {$output ni $core_tree && $output ni $pending} {
+        lappend pending $output
+      }
+    }
+  }
+}
+set trunk_nets 0
+foreach net $core_tree {
+  set box [$net getTermBBox]
+  if {[um [expr {[$box dx] + [$box dy]}]] > 40.0} {
+    $net setNonDefaultRule $trunk_rule
+    incr trunk_nets
+  }
+}
+detailed_placement
+check_placement
+
+# SRAM clocks on the register tree
+# Each SRAM gets a leaf buffer of its own beside its clock pin, driven from
+# the net above the leaf of its nearest channel registers. The buffer is a
+# leaf's size, since the clock pin alone is 25 fF.
+proc nearest_leaf {sram registers} {
+  set box [[$sram findITerm clk] getBBox]
+  set x [um [$box xMin]]
+  set y [um [$box yMin]]
+  set best NULL
+  set best_distance 1e9
+  foreach register $registers {
+    set net [[clock_pin $register] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    lassign [center $driver] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $driver
+    }
+  }
+  return $best
+}
+
+set sram_index 0
+set sram_buffers [dict create]
+dict for {sram old_net} $srams {
+  set leaf [nearest_leaf $sram [channel_registers $sram]]
+  if {$leaf eq "NULL"} {
+    error "cts: no leaf buffer near [$sram getName]"
+  }
+  set pin [$sram findITerm clk]
+  set buffer [odb::dbInst_create $block [master BUFx24_ASAP7_75t_SL] clock_sram_$sram_index]
+  set net [odb::dbNet_create $block clock_sram_net_$sram_index]
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set box [$pin getBBox]
+  $buffer setLocation [expr {[$box xMin] - [dbu 2.0]}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  dict set sram_buffers $sram $buffer
+  incr sram_index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# A buffer that would clock its SRAM after the SRAM's channel registers moves
+# one level up the tree.
+sta::worst_slack_cmd max
+set sram_moves 0
+dict for {sram buffer} $sram_buffers {
+  set registers [channel_registers $sram]
+  set sum 0.0
+  set count 0
+  foreach register $registers {
+    set time [late_arrival [get_pins "[$register getName]/[[[clock_pin $register] getMTerm] getName]"]]
+    if {$time ne ""} {
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  set time [late_arrival [get_pins "[$sram getName]/clk"]]
+  set input [$buffer findITerm A]
+  set upper [[[$input getNet] getFirstOutput] getInst]
+  if {$count && $time ne "" && $time > $sum / $count && [string match BUF* [[$upper getMaster] getName]]} {
+    set net [[$upper findITerm A] getNet]
+    $input disconnect
+    $input connect $net
+    incr sram_moves
+  }
+}
+estimate_parasitics -placement
+
+# Branch balance
+# The builder balances no branch against another, so the early branches get
+# delay buffers ahead of their root pin until their mean arrival is within a
+# few picoseconds of the latest branch's.
+set delay_cell [master BUFx2_ASAP7_75t_SL]
+set branches [concat $root_gates [list $ungated_tap]]
+set pads 0
+for {set round 0} {$round < 4} {incr round} {
+  sta::worst_slack_cmd max
+  set means {}
+  foreach inst $branches {
+    dict set means $inst [branch_mean $inst]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set changed 0
+  dict for {inst mean} $means {
+    set deficit [expr {$target - $mean}]
+    set steps [expr {int(round($deficit / 18.0))}]
+    for {set step 0} {$step < $steps} {incr step} {
+      set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+      set upstream [$pin getNet]
+      set pad [odb::dbInst_create $block $delay_cell clock_pad_$pads]
+      set net [odb::dbNet_create $block clock_pad_net_$pads]
+      $pin disconnect
+      $pin connect $net
+      [$pad findITerm A] connect $upstream
+      [$pad findITerm Y] connect $net
+      set box [$inst getBBox]
+      $pad setLocation [$box xMin] [$box yMin]
+      $pad setPlacementStatus PLACED
+      incr pads
+      set changed 1
+    }
+  }
+  if {!$changed} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+set balance_report {}
+sta::worst_slack_cmd max
+foreach inst $branches {
+  lappend balance_report [format "branch %s mean %.1f ps" [$inst getName] [branch_mean $inst]]
+}
+lappend balance_report "delay buffers $pads"
+
 # SRAM clock lead over the registers that drive its inputs
 set sram_report {}
 foreach inst [$block getInsts] {
@@ -523,45 +670,45 @@ foreach port {mac_clk ldpc_clk} {
   lappend forward_report "$port from [$parent getName]"
 }
 
-# Trunk rule
-# Every net of the core_clk tree longer than a leaf's reach gets double
-# spacing, and double width on M7. M4 to M6 take rectangles only, and the
-# router left about 300 jogs of double-width wire on M4 and M5 that broke it.
-create_ndr -name clock_trunk \
-  -width {M4 0.024 M5 0.024 M6 0.032 M7 0.064} \
-  -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-set core_tree {}
+# The tree as built
+# Later repair treats the trunk's nets as data nets, and once resized and
+# rebuffered them by tens of picoseconds, so every net and cell of the
+# core_clk tree, the head and the mux synchronizers' nets is left alone.
+set held_nets 0
 set pending [list [$block findNet core_clk]]
+set tree_held {}
 while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
-  lappend core_tree $net
+  lappend tree_held $net
   foreach iterm [$net getITerms] {
     set load [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[$load getMaster] getName]] &&
+    if {[$iterm isInputSignal] && [regexp {^(BUF|ICG|INV)} [[$load getMaster] getName]] &&
         [$load getFirstOutput] ne "NULL" && [[$load getFirstOutput] getNet] ne "NULL"} {
       set output [[$load getFirstOutput] getNet]
-      if {$output ni $core_tree && $output ni $pending} {
+      if {$output ni $tree_held && $output ni $pending} {
         lappend pending $output
       }
     }
   }
 }
-set trunk_nets 0
-foreach net $core_tree {
-  set box [$net getTermBBox]
-  if {[um [expr {[$box dx] + [$box dy]}]] > 40.0} {
-    $net setNonDefaultRule $trunk_rule
-    incr trunk_nets
+for {set index 0} {$index < $sync_index} {incr index} {
+  lappend tree_held [$block findNet clock_mux_sync_net_$index]
+}
+foreach net $tree_held {
+  $net setDoNotTouch 1
+  incr held_nets
+  if {[$net getFirstOutput] ne "NULL"} {
+    [[$net getFirstOutput] getInst] setDoNotTouch 1
   }
 }
-detailed_placement
-check_placement
+foreach inst $head {
+  $inst setDoNotTouch 1
+}
 
 # The fixed cells are free again for legalization, since repair can widen
 # a cell of the packed head
-foreach inst [concat $head $root_gates [list $ungated_tap]] {
+foreach inst [concat $head $row] {
   $inst setPlacementStatus PLACED
 }
 write_db $out/$top.tree.odb
@@ -577,6 +724,8 @@ foreach net $core_tree {
 set report [open $out/tree.txt w]
 puts $report [format "runtime %d s" [expr {[clock seconds] - $start}]]
 puts $report "core_clk tree: $buffers buffers, $trunk_nets nets on the trunk rule"
+puts $report "nets held as built: $held_nets"
+puts $report "SRAM clock buffers moved one level up: $sram_moves"
 foreach line [concat $head_report $sync_report $balance_report $sram_report $forward_report] {
   puts $report $line
 }

@@ -93,15 +93,20 @@ set bank_top [expr {$core_y0 + $bank_height}]
 # Shift-table SRAMs
 # A stack of three in the north-east corner, pins facing west into the
 # syndrome unit. The ldpc pins take the east edge between the stack and the banks.
+# The tables stand two M4 track pitches apart. Abutted, the lowest read pin
+# of each upper table lay 48 nm from the obstruction of the table below,
+# short of the 72 nm that M4 needs from wide metal. A gap that is not a
+# whole number of pitches puts the pins between tracks.
+set table_gap 0.096
 set tables [instances_of fakeram7_64x28]
 if {[llength $tables] != 3} {
   error "floorplan: [llength $tables] fakeram7_64x28 instances, expected 3"
 }
 set table_width [um [[[lindex $tables 0] getMaster] getWidth]]
 set table_height [um [[[lindex $tables 0] getMaster] getHeight]]
-set y $core_y1
+set y [expr {$core_y1 + $table_gap}]
 foreach table $tables {
-  set y [expr {$y - $table_height}]
+  set y [expr {$y - $table_gap - $table_height}]
   place_macro -macro_name [$table getName] -location [list [expr {$core_x1 - $table_width}] $y] -orientation R0 -exact
 }
 set table_bottom $y
