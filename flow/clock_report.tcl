@@ -31,8 +31,13 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/scenes.tcl
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
+  puts "parasitics: $::env(CLOCK_SPEF)"
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+  puts "parasitics: global route"
 } else {
   estimate_parasitics -placement
+  puts "parasitics: placement estimate"
 }
 sta::worst_slack_cmd max
 

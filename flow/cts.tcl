@@ -62,6 +62,21 @@ proc drives_registers {net} {
   return 0
 }
 
+# Rate-clock pin buffers
+# Sign-off wants a buffer between each input pin and its logic, and
+# buffer_ports passes over clock inputs.
+foreach port {rx_clk25 rx_clk12} {
+  set pin_net [[$block findBTerm $port] getNet]
+  set buffer [odb::dbInst_create $block [master BUFx12f_ASAP7_75t_SL] clock_pin_buffer_$port]
+  set net [odb::dbNet_create $block clock_pin_net_$port]
+  foreach iterm [$pin_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $pin_net
+  [$buffer findITerm Y] connect $net
+}
+
 set head {}
 set pending {}
 foreach port {rx_clk25 rx_clk12} {
@@ -672,8 +687,10 @@ foreach port {mac_clk ldpc_clk} {
 
 # The tree as built
 # Later repair treats the trunk's nets as data nets, and once resized and
-# rebuffered them by tens of picoseconds, so every net and cell of the
-# core_clk tree, the head and the mux synchronizers' nets is left alone.
+# rebuffered them by tens of picoseconds, so the nets of the core_clk tree
+# and the mux synchronizers' clock nets, and their buffers, are left alone.
+# The gates stay free: hold repair may need a buffer at an enable pin, and
+# it stops on a pin of a held cell.
 set held_nets 0
 set pending [list [$block findNet core_clk]]
 set tree_held {}
@@ -699,11 +716,11 @@ foreach net $tree_held {
   $net setDoNotTouch 1
   incr held_nets
   if {[$net getFirstOutput] ne "NULL"} {
-    [[$net getFirstOutput] getInst] setDoNotTouch 1
+    set driver [[$net getFirstOutput] getInst]
+    if {[regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      $driver setDoNotTouch 1
+    }
   }
-}
-foreach inst $head {
-  $inst setDoNotTouch 1
 }
 
 # The fixed cells are free again for legalization, since repair can widen

@@ -41,7 +41,10 @@ setattr -set keep 1 w:* a:keep %i %ci1 c:* %i
 # equivalence pairs registers by name.
 # The coarse steps are spelled out for one change: memory_share must not widen
 # the ports of unpacked arrays, or memory_map names each flop after a group of
-# words (group_count[0][39]_reg) instead of its RTL element and bit.
+# words (group_count[0][39]_reg) instead of its RTL element and bit. The
+# read ports keep their address register copies: without them the descriptor
+# FIFO's read pointer drives its read mux and 41 other loads, and placement
+# ended 150 ps short on the syndrome columns.
 synth -top $top -flatten -nofsm -noabc -run :coarse
 yosys proc
 check
@@ -63,7 +66,7 @@ opt_clean
 alumacc
 share
 opt
-memory -nomap -nowiden -nordff
+memory -nomap -nowiden
 opt_clean
 synth -top $top -flatten -nofsm -noabc -run fine:
 opt_clean -purge
@@ -72,7 +75,22 @@ tee -o $out/generic_stat.txt stat
 # Register names
 # Each flop is named after the RTL bit it drives, e.g. u_ctrl.state[2]_reg.
 splitnets
+autoname t:*DFF* %co1 w:* %i
 yosys rename -wire -suffix _reg t:*DFF*
+
+# Read-port address copies
+# The copies that memory_dff adds get their register's name and a suffix in
+# place of the generated one (read_ptr[0]_$_MUX__A_Y_..._reg).
+tee -q -o $out/copies.txt select -list t:*DFF* n:*$*_reg %i
+set copies [open $out/copies.txt]
+yosys cd $top
+foreach line [split [read $copies] \n] {
+  set name [string trim $line]
+  if {![regexp {^[^/]+/(.+?)_\$.*_reg$} $name -> base]} continue
+  yosys rename "[string range $name [expr {[string first / $name] + 1}] end]" "${base}_copy_reg"
+}
+yosys cd ..
+close $copies
 
 # Flops
 dfflibmap {*}$liberty {*}$dont_use
