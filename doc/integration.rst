@@ -250,7 +250,9 @@ The Makefile builds the hand-off views from the routed database.
        edge, supply pins on M9, and obstructions over the routing layers
      - Floorplan and routing
    * - Liberty
-     - A timing model at each corner
+     - A timing model of func_25g at each corner. The core ports are timed against
+       ``rx_clk25`` at its pin, through the clock mux and tree, and the AXI ports against
+       ``aclk``. The pins' drivers are left out, because the chip's netlist gives them.
      - Chip timing with the block as a cell
    * - Netlist
      - The final Verilog netlist with scan
@@ -259,7 +261,8 @@ The Makefile builds the hand-off views from the routed database.
      - Parasitics of the final layout at each corner
      - Flat timing across the hierarchy
    * - SDC
-     - One file for each of the three modes
+     - One file for each of the three modes, with the pins' drivers and loads that the
+       block was closed with
      - The block's clocks, exceptions and port budgets in chip timing
 
 The block uses M1 to M7 for signals and M8 and M9 for its grid, so the chip routes no

@@ -135,13 +135,18 @@ clock-report: $(filter $(FINAL_DIR)/%,$(CLOCK_ODB))
 	done; exit $$status
 
 # Hand-off views: abstract, constraints of every mode, a timing model a corner
-HANDOFF_DIR   := $(BUILD_DIR)/handoff
-HANDOFF_VIEWS := lef sdc slow typical fast
+HANDOFF_DIR     := $(BUILD_DIR)/handoff
+HANDOFF_CORNERS := slow typical fast
 
+# One session for each mode's constraints and for each corner's model
 handoff: $(FINAL_DIR)/$(DESIGN_NAME).odb
 	@mkdir -p $(HANDOFF_DIR)
-	for view in $(HANDOFF_VIEWS); do \
-	  HANDOFF_VIEW=$$view $(OPENROAD_RUN) -log $(HANDOFF_DIR)/$$view.log flow/handoff.tcl > /dev/null || exit 1; \
+	HANDOFF_VIEW=lef $(OPENROAD_RUN) -log $(HANDOFF_DIR)/lef.log flow/handoff.tcl > /dev/null
+	for mode in $(SDC_MODES); do \
+	  HANDOFF_VIEW=sdc HANDOFF_MODE=$$mode $(OPENROAD_RUN) -log $(HANDOFF_DIR)/$$mode.log flow/handoff.tcl > /dev/null || exit 1; \
+	done
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_VIEW=model HANDOFF_CORNER=$$corner $(OPENROAD_RUN) -log $(HANDOFF_DIR)/$$corner.log flow/handoff.tcl > /dev/null || exit 1; \
 	done
 	cp $(FINAL_DIR)/$(DESIGN_NAME).v $(FINAL_DIR)/$(DESIGN_NAME).spef $(FINAL_DIR)/$(DESIGN_NAME).gds $(HANDOFF_DIR)/
 
