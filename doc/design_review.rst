@@ -258,5 +258,5 @@ necessary and the runs that cover the change.
        The timebase, the port registers and the switch timer stay ungated.
      - Every bench run, the burst-control unit test of the gate holds, the four-state reset
        check and the idle-power check
-     - bench, unit tests and reset check passed (f56da6a). Idle power is still above the
-       target, see the sign-off record
+     - bench, unit tests and reset check passed (f56da6a). Idle power is 13.45% on the
+       final database of route 3, see the sign-off record

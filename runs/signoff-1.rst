@@ -43,8 +43,15 @@ SLVT share           pass, 1.77%
 rate switch          fail, low phases down to 7.0 ps at four of ten offsets
 scan shift           fail, chains 3 to 8 lose bits
 clock report         insertion 445.1 ps and skew 137.7 ps at the slow corner, fail
-idle power           not finished within the run (gate-level build)
+idle power           pass, 13.45% of full load (run after the record, see below)
 ===================  ==========================================================
 
 None of these has been repaired in this run. The fixes named above are for the next run
 from synthesis.
+
+The idle-power check did not finish within the run: its gate-level model of the final
+netlist, built with every cell kept as a module of its own, was still building after 50
+minutes. With the cells inlined the model builds in 3 minutes, and the whole check, with
+its damaged copy, took 11 minutes on 3 threads. Idle standard-cell power is 2.573 mW
+against 19.130 mW in ``workload25`` (13.45%). The copy with the root gates held open
+reads 82.66% and fails as it should.

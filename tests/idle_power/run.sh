@@ -50,20 +50,20 @@ rm -rf "$out"
 mkdir -p "$out"
 
 # Flow settings: kit views and file names
-settings=$(printf 'include flow/settings.mk\nall:\n\t@echo "$(DESIGN_NAME)|$(PLATFORM_DIR)|$(TECH_LEF)|$(SC_LEF_FILES)|$(MACRO_LEF_FILES)|$(TYP_LIB_FILES)|$(MACRO_LIB_FILES)|$(SDC_DIR)"\n' | make -s -f -)
-IFS='|' read -r DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF_FILES MACRO_LEF_FILES TYP_LIB_FILES MACRO_LIB_FILES SDC_DIR <<EOF
+settings=$(printf 'include flow/settings.mk\nall:\n\t@echo "$(DESIGN_NAME)|$(PLATFORM_DIR)|$(TECH_LEF)|$(SC_LEF_FILES)|$(MACRO_LEF_FILES)|$(TYP_LIB_FILES)|$(MACRO_LIB_FILES)|$(SDC_DIR)|$(OPENROAD_THREADS)"\n' | make -s -f -)
+IFS='|' read -r DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF_FILES MACRO_LEF_FILES TYP_LIB_FILES MACRO_LIB_FILES SDC_DIR THREADS <<EOF
 $settings
 EOF
 export DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF_FILES MACRO_LEF_FILES TYP_LIB_FILES MACRO_LIB_FILES SDC_DIR
-if [ -z "$TYP_LIB_FILES" ]; then
-  echo "idle_power: FAIL, no typical Liberty files in flow/settings.mk"
+if [ -z "$TYP_LIB_FILES" ] || [ -z "$THREADS" ]; then
+  echo "idle_power: FAIL, no typical Liberty files or thread count in flow/settings.mk"
   exit 1
 fi
 
 # Netlist of the database
 if [ -n "$odb" ]; then
   netlist=$out/bsync.v
-  if ! NETLIST_ODB=$odb NETLIST_OUT=$netlist openroad -no_init -no_splash -threads 4 -exit \
+  if ! NETLIST_ODB=$odb NETLIST_OUT=$netlist openroad -no_init -no_splash -threads "$THREADS" -exit \
       tests/scan_shift/write_netlist.tcl > "$out/write_netlist.log" 2>&1 || [ ! -s "$netlist" ]; then
     echo "idle_power: FAIL, no netlist written from $odb, see $out/write_netlist.log"
     exit 1
@@ -92,11 +92,13 @@ fi
 # Zero-delay models, so glitches are not counted. The bench's own verdict must be PASS,
 # because a failing run does not give the workload's activity. The C++ is compiled
 # without optimization, which builds several times faster, and the runs are short.
+# Keep the cells inlined: the SAIF still holds every cell's scope and pins, and without
+# inlining the model of the final netlist took over 50 minutes to build, against 3.
 python3 tests/idle_power/cells.py "$out/cells.v"
 python3 tests/scan_shift/netlist.py wrapper "$simulated" "$out/gates.v" "$out/wrapper.v"
-if ! verilator --binary --timing --trace-saif --trace-underscore -fno-inline -j 4 --threads 1 \
+if ! verilator --binary --timing --trace-saif --trace-underscore -j "$THREADS" --threads 1 \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --top-module power_tb -Mdir "$out/obj" \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN --top-module power_tb -Mdir "$out/obj" \
     rtl/models/fakeram_256x128.sv rtl/models/fakeram7_64x28.sv "$out/cells.v" "$out/gates.v" \
     "$out/wrapper.v" tb/bsync_tb.sv tests/idle_power/power_tb.sv > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
@@ -116,7 +118,7 @@ done
 # Power of each run
 for run in idle workload25; do
   if ! POWER_ODB=$odb POWER_NETLIST=$netlist POWER_SPEF=$spef POWER_SAIF=$out/$run.saif \
-      POWER_SCOPE=power_tb/bench/dut/gates openroad -no_init -no_splash -threads 4 -exit \
+      POWER_SCOPE=power_tb/bench/dut/gates openroad -no_init -no_splash -threads "$THREADS" -exit \
       tests/idle_power/power.tcl > "$out/$run.power.log" 2>&1; then
     tail -20 "$out/$run.power.log"
     echo "idle_power: FAIL, the power report of $run did not complete, see $out/$run.power.log"

@@ -35,8 +35,8 @@ Closed:
 - A descriptor taken after its start opens its window four cycles after it is taken, also
   into a FIFO slot whose previous start lies ahead of the timebase (bench run `registers`
   and the burst-control unit test).
-- Five control clock gates bring idle power to 12.22% of full load, against 15%, an
-  estimate on the clock-tree database of placement 3 (`tests/idle_power/run.sh`). The
+- Five control clock gates bring idle power to 13.45% of full load, against 15%, on the
+  final database of route 3 with its extracted parasitics (`make check-idle-power`). The
   descriptor FIFO, burst control, the status queue, register access and the patterns sit
   behind them. This changed the plan's clocking, and the design review lists it as CH-1.
 - Constraints for the three modes. `signoff run --early` passes on the placed database
@@ -72,8 +72,8 @@ Open (rows in `signoff/pending`):
   which only cost power, and the bench sees ports alone. The status-queue and
   burst-control unit tests catch all three.
 - `make signoff` has not run end to end. Its parts were run one by one on the final
-  database. `make handoff` wrote the views, but its three mode constraint files are the
-  same file, the functional one.
+  database. `make handoff` writes the views from the final database. Its Liberty models
+  describe func_25g only.
 
 ## Targets and measured results
 
@@ -97,7 +97,7 @@ Open (rows in `signoff/pending`):
 | Four-state reset | no control output unknown after reset | RTL known from 1,507 ps, final netlist from 2,512 ps | `make checks-rtl`, `make check-xreset ODB=...` |
 | Scan chains | 16 chains shift correctly | 10 of 16 on the final netlist (open) | `make check-scan-shift ODB=...` |
 | SLVT share | at most 35% of cells | 1.77% | `make check-vt-share ODB=...` |
-| Idle power | at most 15% of full load | 12.22%, estimate (clock-tree database of route 3, placement parasitics); the run on the final database and its SPEF had not finished | `tests/idle_power/run.sh --odb ...` |
+| Idle power | at most 15% of full load | 13.45% | `make check-idle-power ODB=... SPEF=...`, route 3 |
 | IR drop | at most 2.5% | not run (open) | signoff-1 |
 | DRC, LVS, routing | the command's rules | fail (open) | signoff-1 |
 
