@@ -14,6 +14,7 @@ set view $::env(HANDOFF_VIEW)
 
 read_db $final/$top.odb
 set ::clock_tree_built 1
+set ::flow_scan_en_free 0
 
 # Abstract
 if {$view eq "lef"} {
