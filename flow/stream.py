@@ -24,6 +24,30 @@ top_cell = layout.cell(top)
 if top_cell is None:
     sys.exit(f"stream: no cell {top} in {def_file}")
 
+# Wires as the database draws them, one box a segment
+# The reader joins a wire's short end segment to its neighbour ("Joining
+# path" warnings) and so drops the half-width extension at the point between
+# them, which cuts a few nanometres off the wire's end. Each segment of such a
+# path gets back its own extensions.
+split_paths = 0
+for layer in layout.layer_indexes():
+    shapes = top_cell.shapes(layer)
+    joined = [shape for shape in shapes.each() if shape.is_path() and shape.path.num_points() > 2]
+    for shape in joined:
+        path = shape.path
+        points = list(path.each_point())
+        half = path.width // 2
+        last = len(points) - 2
+        for i in range(last + 1):
+            if points[i] == points[i + 1]:
+                continue
+            segment = db.Path(points[i:i + 2], path.width,
+                              path.bgn_ext if i == 0 else half,
+                              path.end_ext if i == last else half)
+            shapes.insert(segment, shape.prop_id)
+        shapes.erase(shape)
+        split_paths += 1
+
 # Cell layouts from the kit's GDS in place of their LEF abstracts
 for cell in layout.each_cell():
     if cell.cell_index() != top_cell.cell_index() and not cell.name.startswith("VIA_"):
@@ -49,4 +73,4 @@ if errors:
     sys.exit("stream: " + "; ".join(errors))
 
 output.write(gds_file)
-print(f"stream: {gds_file} with {output.cells()} cells")
+print(f"stream: {gds_file} with {output.cells()} cells, {split_paths} joined wires split")
