@@ -26,10 +26,13 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# Cut pitches above M5
+# Cut pitches and stack height above M5
 # pdngen packs V6 cuts 34 nm apart where the rules ask for 45, and V8 cuts too
-# close for the GDS check, so both arrays get an explicit pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# close for the GDS check, so both arrays get an explicit pitch. The M5 to M8
+# stacks take eight rows at most: filling the M8 strap, their upright M6 pads
+# stood 1.5 um tall against the 640 nm M6 allows, and the end V7 cuts had no
+# M7 beyond them. Eight rows give 600 nm pads and 11 nm of M7 past each V7.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grids
