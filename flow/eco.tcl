@@ -58,15 +58,21 @@ if {$before < 0} {
   if {[file exists $out/drc.$check.rpt]} {
     set drc_count [llength [regexp -all -inline -line {^\s*violation type} [read [open $out/drc.$check.rpt]]]]
   }
+
+  # Database before extraction
+  # Extraction rewrites every wire as one chain and drops the router's patches,
+  # the M2 and M3 pads of stacked vias among them (V1.M2.EN.2 and corner
+  # spacing in the GDS).
+  write_db $::env(ECO_OUTPUT)
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   lappend lines "$rerouted nets routed again"
   lappend lines [format "%s %s WNS after %.1f ps" $::env(ECO_SCENE) $check [slack $check]]
   lappend lines "DRC violations $drc_count"
 } else {
   lappend lines "nothing to repair"
+  file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
 }
 stage_report $out/eco.$check.txt $start $lines
-write_db $::env(ECO_OUTPUT)
 if {[info exists drc_count] && $drc_count} {
   error "eco: $drc_count DRC violations after rerouting"
 }
