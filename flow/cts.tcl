@@ -495,11 +495,14 @@ proc nearest_leaf_parent {root inst} {
 
 # Trunk rule
 # Every net of the core_clk tree longer than a leaf's reach gets double
-# spacing, and double width on M7. M4 to M6 take rectangles only, and the
+# spacing, and a wide wire on M7. M4 to M6 take rectangles only, and the
 # router left about 300 jogs of double-width wire on M4 and M5 that broke it.
+# M7 has no double width: the kit's width table goes from 32 to 160 nm, and
+# the deck refuses 64 nm on a piece shorter than 641 nm. The trunk takes
+# 160 nm with the 72 nm spacing that the table asks at that width.
 create_ndr -name clock_trunk \
-  -width {M4 0.024 M5 0.024 M6 0.032 M7 0.064} \
-  -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+  -width {M4 0.024 M5 0.024 M6 0.032 M7 0.160} \
+  -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.072}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set core_tree {}
 set pending [list [$block findNet core_clk]]
