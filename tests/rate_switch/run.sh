@@ -92,12 +92,14 @@ check_design() {
   specify=-gno-specify
   sdf_arg=
   if [ -n "$sdf" ]; then
-    specify="-gspecify -ginterconnect"
+    # The SDF gives min::max pairs for its corner with no typical value, and Icarus reads
+    # the typical one unless told, which leaves every delay unannotated.
+    specify="-gspecify -ginterconnect -Tmax"
     sdf_arg=+sdf=$run/design.sdf
-    # Wire delays are kept on the clock pins and the clock unit, which set every figure
-    # measured here.
+    # Wire delays are kept on the clock pins, the clock unit and the synchronizer clock
+    # drivers of the clock-tree stage, which set every figure measured here.
     python3 tests/xreset/netlist_wrapper.py --sdf "$sdf" "$run/design.sdf" \
-      '(rx_clk25|rx_clk12|scan_clk|u_clocks\$)' || return 2
+      '(rx_clk25|rx_clk12|scan_clk|u_clocks\$|clock_mux_sync_)' || return 2
   fi
   if ! iverilog -g2012 $specify -I "$run" -o "$run/rate_switch.vvp" -s rate_switch_tb \
       "$out/kit_cells.v" $design tests/unit/clocks/rate_switch_monitor.sv \

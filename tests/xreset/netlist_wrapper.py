@@ -91,6 +91,47 @@ def wrap(netlist, copy, wrapper):
         handle.write("\n".join(lines))
 
 
+IOPATH = re.compile(r"\(IOPATH (\S+) (\S+) ((?:\([^()]*\)\s*)+)\)")
+CONDITIONAL = re.compile(r"\s*\(COND [^\n]*\n\s*(\(IOPATH [^\n]*\))\)\n")
+
+
+def largest(first, second):
+    """Larger of two SDF values such as (1.0::2.0), per field; () where neither has one."""
+    fields = []
+    for a, b in zip((first[1:-1] or "::").split(":"), (second[1:-1] or "::").split(":")):
+        numbers = [float(x) for x in (a, b) if x.strip()]
+        fields.append(f"{max(numbers):.4f}" if numbers else "")
+    return "(" + ":".join(fields) + ")" if any(fields) else "()"
+
+
+def plain_delays(match):
+    """A cell's DELAY block with its COND entries folded into plain IOPATH entries."""
+    block = match.group(0)
+    plain = {}
+    for entry in IOPATH.finditer(CONDITIONAL.sub("\n", block)):
+        plain[entry.group(1, 2)] = entry.group(0)
+    folded = {}
+    for condition in CONDITIONAL.finditer(block):
+        entry = IOPATH.fullmatch(condition.group(1))
+        pins = entry.group(1, 2)
+        if pins in plain:
+            continue
+        values = re.findall(r"\([^()]*\)", entry.group(3))
+        if len(values) == 1:
+            values = values * 2
+        if pins in folded:
+            values = [largest(a, b) for a, b in zip(folded[pins], values)]
+        folded[pins] = values
+    body = CONDITIONAL.sub("\n", block)
+    extra = "".join(f"    (IOPATH {a} {b} {' '.join(values)})\n" for (a, b), values in folded.items())
+    if extra:
+        body = re.sub(r"\n(\s*\)\n\s*\))$", lambda end: "\n" + extra + end.group(1), body)
+    body = re.sub(r"\n\s*\n", "\n", body)
+    if not re.search(r"\((IOPATH|INTERCONNECT) ", body):
+        return ""
+    return body
+
+
 def translate_sdf(source, copy, keep=None):
     """SDF copy whose instance names follow the netlist copy (divider '.')."""
     text = open(source).read()
@@ -110,6 +151,26 @@ def translate_sdf(source, copy, keep=None):
 
     text = re.sub(r"\((INSTANCE|INTERCONNECT)\s+([^()]*)", statement, text)
 
+    # Top cell
+    # The netlist copy renames the top module, and Icarus drops a cell whose type does
+    # not match its scope, which takes every wire delay with it.
+    text = re.sub(r'\(CELLTYPE\s+"bsync"\)', '(CELLTYPE "bsync_gates")', text)
+
+    # Conditional delays and timing checks
+    # The Icarus SDF parser stops at the first COND with an operator in it, which leaves
+    # every later cell without delays, and Icarus runs no timing checks. Each cell keeps
+    # its plain IOPATH entries, and a path that has only conditional ones gets a plain
+    # entry with the largest of their values. Icarus puts a plain entry on every
+    # conditional path of the model between the same pins.
+    text = re.sub(r"\n\s*\(TIMINGCHECK\n(?:\s+\((?:SETUP|HOLD|SETUPHOLD|RECOVERY|REMOVAL|"
+                  r"RECREM|WIDTH|PERIOD)\b[^\n]*\n)*\s*\)(?=\n)", "", text)
+    text = re.sub(r"\(DELAY\n\s*\(ABSOLUTE\n(?:[^\n]*\n)*?\s*\)\n\s*\)", plain_delays, text)
+    text = re.sub(r"\n\s*\(CELL\n\s*\(CELLTYPE [^\n]*\n\s*\(INSTANCE[^\n]*\n\s*\)(?=\n)", "", text)
+    left = re.search(r"\((COND|TIMINGCHECK)\b", text)
+    if left:
+        line = text.count("\n", 0, left.start()) + 1
+        sys.exit(f"{copy}: {left.group(1)} left at line {line} of the copy")
+
     # Wires kept
     # Icarus takes about a second for each interconnect entry, so a netlist's worth
     # would take days. With keep, only entries whose source or load matches it stay,
@@ -126,6 +187,7 @@ def translate_sdf(source, copy, keep=None):
                 kept += 1
             lines.append(line)
         text = "".join(lines)
+
         print(f"netlist_wrapper: {kept} interconnect entries kept in {copy}")
     with open(copy, "w") as handle:
         handle.write(text)
