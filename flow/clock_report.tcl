@@ -176,7 +176,7 @@ foreach mode {func_25g func_12g5} {
   } else {
     lassign $delays rise fall
     figure "$mode $corner core_clk duty-cycle distortion" [expr {abs($fall - $rise)}] $limit_duty ps \
-      [format "rise %.1f ps, fall %.1f ps from %s to %s" $rise $fall [get_full_name $source] [get_full_name $mux_out]]
+      [format "rise %.1f ps, fall %.1f ps from %s to %s" $rise $fall $master [get_full_name $mux_out]]
   }
 }
 

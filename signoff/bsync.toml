@@ -101,8 +101,3 @@ scheme = "other"
 from = ["mac_tb_sync", "mac_desc_valid", "mac_desc_data", "mac_stat_*_reg", "u_desc_fifo.ready_q_reg", "core_rst_n_async_reg", "ldpc_*_reg"]
 to = ["u_desc_fifo.*", "u_ctrl.sync_q_reg", "mac_desc_ready", "mac_stat_*", "ldpc_*"]
 reason = "MAC and LDPC pins are timed against mac_clk and ldpc_clk, the forwarded copies of core_clk, so these paths stay inside core_clk"
-
-# Registers that synthesis removes
-[[retimed]]
-registers = ["u_rewind.x_keep[0]"]
-reason = "bit 0 of the rewind keep mask is loaded with 1 on every enabled cycle and has no reset, so synthesis replaces it with a constant; the LDPC data that it masks is compared by the random runs"
