@@ -269,10 +269,14 @@ module rate_switch_tb;
     $display("RESET mid-burst at 12.5G at %0.3f ps for %0.3f ps", $realtime, hold_ps);
     core_reset(hold_ps);
 
-    // Core reset while a switch to 12.5G runs, which starts 32 word times before the start
+    // Core reset while a switch to 12.5G runs
+    // The reset follows the select change by up to 2 ns, well inside the switch. The
+    // select changes later on a netlist than on the RTL, by the core_clk tree and the
+    // register delays, so a time counted from the burst start could land before it.
     round(1);
-    delay_ps = real'($urandom_range(0, 3000));
-    wait_until(word_time_ps(last_start - 32) + delay_ps);
+    delay_ps = real'($urandom_range(0, 2000));
+    wait (select_probe === 1'b0);
+    #(delay_ps);
     hold_ps = real'($urandom_range(5000, 30000));
     $display("RESET mid-switch at %0.3f ps for %0.3f ps", $realtime, hold_ps);
     core_reset(hold_ps);
@@ -300,6 +304,12 @@ module rate_switch_tb;
              monitor.min_high < monitor.min_low ? monitor.min_high : monitor.min_low);
     $display("FIGURE core_clk_min_high_ps %0.3f", monitor.min_high);
     $display("FIGURE core_clk_min_low_ps %0.3f", monitor.min_low);
+    $display("FIGURE core_clk_25g_min_high_ps %0.3f", monitor.state_high[0]);
+    $display("FIGURE core_clk_25g_min_low_ps %0.3f", monitor.state_low[0]);
+    $display("FIGURE core_clk_12g5_min_high_ps %0.3f", monitor.state_high[1]);
+    $display("FIGURE core_clk_12g5_min_low_ps %0.3f", monitor.state_low[1]);
+    $display("FIGURE core_clk_switching_min_high_ps %0.3f", monitor.state_high[2]);
+    $display("FIGURE core_clk_switching_min_low_ps %0.3f", monitor.state_low[2]);
     if (errors == 0) begin
       $display("RATE PASS");
     end else begin

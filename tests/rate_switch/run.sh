@@ -96,10 +96,32 @@ check_design() {
     # the typical one unless told, which leaves every delay unannotated.
     specify="-gspecify -ginterconnect -Tmax"
     sdf_arg=+sdf=$run/design.sdf
-    # Wire delays are kept on the clock pins, the clock unit and the synchronizer clock
-    # drivers of the clock-tree stage, which set every figure measured here.
-    python3 tests/xreset/netlist_wrapper.py --sdf "$sdf" "$run/design.sdf" \
-      '(rx_clk25|rx_clk12|scan_clk|u_clocks\$|clock_mux_sync_)' || return 2
+
+    # Annotated cells
+    # Delays go only on the cells that set the figures measured here, found by walking
+    # the netlist back from the combining gate: the clock paths from the rx_clk25,
+    # rx_clk12 and scan_clk pins through the test muxes, side gates and combining gate,
+    # the synchronizer flops with their clock drivers and the gates between them and the
+    # side-gate enables, and the select logic back to its registers in core_clk. All
+    # other cells run with zero delay: they only decide which core_clk edge loads
+    # rate_25g and the core reset into those registers, and the monitor times each
+    # switch from the register outputs, so the phases and switch times at the mux output
+    # do not depend on them. A full SDF does not finish loading in Icarus.
+    # The core_clk tree to the select registers stays at zero delay like the rest of the
+    # domain, and its delay is added to their clock-to-output delay instead, so the
+    # select still changes at its true time. Delaying their clock alone would let them
+    # take data that zero-delay logic launched at the same edge, a hold race that only a
+    # partial annotation has; it showed as an X from an unwritten descriptor entry in
+    # rate_25g_reg and then on core_clk.
+    combining=$(echo "$probe_out" | sed -n 's/^dut\.u_gates\.\(.*\)\.[A-Za-z0-9_]*$/\1/p')
+    if [ -z "$combining" ]; then
+      echo "rate_switch: FAIL, no combining gate instance in $probe_out"
+      return 2
+    fi
+    python3 tests/rate_switch/mux_cells.py "$run/netlist.v" "$combining" "$run/mux_cells.txt" \
+      "$out/kit_cells.v" $models || return 2
+    python3 tests/xreset/netlist_wrapper.py --sdf "$sdf" "$run/design.sdf" "$run/mux_cells.txt" \
+      || return 2
   fi
   if ! iverilog -g2012 $specify -I "$run" -o "$run/rate_switch.vvp" -s rate_switch_tb \
       "$out/kit_cells.v" $design tests/unit/clocks/rate_switch_monitor.sv \

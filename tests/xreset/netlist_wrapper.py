@@ -132,7 +132,59 @@ def plain_delays(match):
     return body
 
 
-def translate_sdf(source, copy, keep=None):
+def clock_insertion(blocks, moved):
+    """Largest delay from a clock source to each listed register's active clock edge.
+
+    moved gives each register its clock pin, the source pin and the stages as
+    INSTANCE:IN:OUT, in order from the source.
+    """
+    stages = {stage.split(":")[0] for path in moved.values() for stage in path[2:]}
+    delays = {}
+    kinds = {}
+    wires = {}
+    for block in blocks:
+        name = re.search(r"\(INSTANCE\s*([^()\s]*)\)", block).group(1)
+        if name == "":
+            for entry in re.finditer(r"\(INTERCONNECT (\S+) (\S+) (\([^()]*\)) ?(\([^()]*\))?", block):
+                if entry.group(2).rpartition(".")[0] in stages | set(moved):
+                    wires[entry.group(1, 2)] = entry.group(3, 4)
+        elif name in stages or name in moved:
+            kinds[name] = re.search(r'\(CELLTYPE "([^"]*)"\)', block).group(1)
+            for entry in re.finditer(r"\n\s*\(IOPATH (\S+) (\S+) (\([^()]*\)) ?(\([^()]*\))?", block):
+                delays[(name,) + entry.group(1, 2)] = entry.group(3, 4)
+
+    def largest(values, rise):
+        value = values[0] if rise or values[1] is None else values[1]
+        numbers = [float(x) for x in value.strip("()").split(":") if x.strip()]
+        if not numbers:
+            sys.exit(f"clock path delay without a value: {values}")
+        return max(numbers)
+
+    insertion = {}
+    for register, (pin, source, *path) in moved.items():
+        if register not in kinds:
+            sys.exit(f"no delays for {register} in the SDF")
+        rise = not re.match(r"(DFFL|SDFL|DLL)", kinds[register])
+        total = 0.0
+        load = f"{register}.{pin}"
+        for stage in reversed(path):
+            name, in_pin, out_pin = stage.split(":")
+            driver = f"{name}.{out_pin}"
+            if (driver, load) not in wires or (name, in_pin, out_pin) not in delays:
+                sys.exit(f"no delay for the clock path {driver} to {load} in the SDF")
+            total += largest(wires[(driver, load)], rise) + largest(delays[(name, in_pin, out_pin)], rise)
+            if re.match(r"(INV|CKINV)", kinds[name]):
+                rise = not rise
+            elif not re.match(r"(BUF|HB|ICG)", kinds[name]):
+                sys.exit(f"clock path cell {name} of type {kinds[name]} is neither buffer, inverter nor gate")
+            load = f"{name}.{in_pin}"
+        if (source, load) not in wires:
+            sys.exit(f"no delay for the clock path {source} to {load} in the SDF")
+        insertion[register] = total + largest(wires[(source, load)], rise)
+    return insertion
+
+
+def translate_sdf(source, copy, cell_list=None):
     """SDF copy whose instance names follow the netlist copy (divider '.')."""
     text = open(source).read()
     if not re.search(r"\(DIVIDER\s+\.\s*\)", text):
@@ -150,6 +202,45 @@ def translate_sdf(source, copy, keep=None):
         return f"({keyword} " + re.sub(r"(?:\\.|[^\s()])+", path, body)
 
     text = re.sub(r"\((INSTANCE|INTERCONNECT)\s+([^()]*)", statement, text)
+
+    # Cells kept
+    # Icarus did not finish loading a netlist's worth of SDF in 38 minutes. With a cell
+    # list, only the listed cells and the wires into their pins stay, and all else counts
+    # as zero delay. A listed register with a clock path moves that path's delay into its
+    # clock-to-output delay, and the wire into its clock pin goes.
+    wanted = None
+    if cell_list is not None:
+        lines = [line.split() for line in open(cell_list) if line.strip()]
+        wanted = {words[0] for words in lines}
+        moved = {words[0]: words[1:] for words in lines if len(words) > 1}
+        head, *blocks = re.split(r"(?=\n \(CELL\n)", text.rstrip().removesuffix(")").rstrip())
+        insertion = clock_insertion(blocks, moved)
+        kept = []
+        wires = 0
+        for block in blocks:
+            name = re.search(r"\(INSTANCE\s*([^()\s]*)\)", block).group(1)
+            if name == "":
+                lines = []
+                for line in block.splitlines(keepends=True):
+                    words = line.split()
+                    if words[:1] == ["(INTERCONNECT"]:
+                        load, _, pin = words[2].rpartition(".")
+                        if load not in wanted or (load in moved and pin == moved[load][0]):
+                            continue
+                        wires += 1
+                    lines.append(line)
+                kept.append("".join(lines))
+            elif name in moved:
+                pin = moved[name][0]
+                kept.append(re.sub(rf"\(IOPATH (?:\((?:posedge|negedge) {pin}\)|{pin}) \S+ [^\n]*",
+                                   lambda entry: re.sub(r"-?\d+\.\d+", lambda value:
+                                                        f"{float(value.group(0)) + insertion[name]:.4f}",
+                                                        entry.group(0)), block))
+            elif name in wanted:
+                kept.append(block)
+        text = head + "".join(kept) + "\n)\n"
+        for name, delay in sorted(insertion.items()):
+            print(f"netlist_wrapper: {delay:.4f} ps of clock tree added to the outputs of {name}")
 
     # Top cell
     # The netlist copy renames the top module, and Icarus drops a cell whose type does
@@ -171,24 +262,13 @@ def translate_sdf(source, copy, keep=None):
         line = text.count("\n", 0, left.start()) + 1
         sys.exit(f"{copy}: {left.group(1)} left at line {line} of the copy")
 
-    # Wires kept
-    # Icarus takes about a second for each interconnect entry, so a netlist's worth
-    # would take days. With keep, only entries whose source or load matches it stay,
-    # and other wires count as zero delay.
-    if keep is not None:
-        pattern = re.compile(keep)
-        lines = []
-        kept = 0
-        for line in text.splitlines(keepends=True):
-            words = line.split()
-            if words[:1] == ["(INTERCONNECT"]:
-                if not (pattern.match(words[1]) or pattern.match(words[2])):
-                    continue
-                kept += 1
-            lines.append(line)
-        text = "".join(lines)
-
-        print(f"netlist_wrapper: {kept} interconnect entries kept in {copy}")
+    # Listed cells without delays
+    if wanted is not None:
+        found = set(re.findall(r"\(INSTANCE\s+([^()\s]+)\)", text))
+        missing = sorted(wanted - found)
+        if missing:
+            sys.exit(f"{copy}: {len(missing)} listed cells have no delays, e.g. {missing[0]}")
+        print(f"netlist_wrapper: {len(found)} cells and {wires} interconnect entries kept in {copy}")
     with open(copy, "w") as handle:
         handle.write(text)
 
@@ -199,4 +279,4 @@ if __name__ == "__main__":
     elif len(sys.argv) == 4:
         wrap(*sys.argv[1:])
     else:
-        sys.exit("usage: netlist_wrapper.py NETLIST COPY WRAPPER | --sdf SDF COPY [KEEP]")
+        sys.exit("usage: netlist_wrapper.py NETLIST COPY WRAPPER | --sdf SDF COPY [CELL_LIST]")

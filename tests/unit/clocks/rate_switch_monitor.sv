@@ -35,6 +35,11 @@ module rate_switch_monitor #(
   int      phase_errors = 0;
   int      switch_errors = 0;
 
+  // Phases by state: steady at 25G, steady at 12.5G, switching
+  real     state_high [3] = '{1.0e9, 1.0e9, 1.0e9};
+  real     state_low [3] = '{1.0e9, 1.0e9, 1.0e9};
+  int      state;
+
   initial begin
     last_edge = 0.0;
     last_rise = 0.0;
@@ -46,10 +51,13 @@ module rate_switch_monitor #(
   always @(core_clk) begin
     phase = $realtime - last_edge;
     if (check_phases && !scan_mode && last_edge > 0.0) begin
+      state = waiting ? 2 : select_25g ? 0 : 1;
       if (core_clk == 1'b0) begin
         if (phase < min_high) min_high = phase;
+        if (phase < state_high[state]) state_high[state] = phase;
       end else begin
         if (phase < min_low) min_low = phase;
+        if (phase < state_low[state]) state_low[state] = phase;
       end
       if (phase < MIN_PHASE_PS) begin
         phase_errors++;
