@@ -93,7 +93,7 @@ Open (rows in `signoff/pending`):
 | core_clk insertion | at most 350 ps | 445.1 ps slow, 346.0 ps typical, 296.3 ps fast (open) | `make clock-report`, route 3 |
 | core_clk skew | at most 80 ps | 137.7 ps slow, 105.3 ps typical, 90.3 ps fast (open) | `make clock-report`, route 3 |
 | Port-register spread | at most 25 ps | 16.8 ps slow, 15.4 ps typical, 15.3 ps fast | `make clock-report`, route 3 |
-| Rate switch | at most 8 `rx_clk12` cycles, phases at least 500 ps | RTL 3.25 cycles, 502.347 ps; netlist 3.25 cycles, 7.0 ps (open) | `make checks-rtl`, `make check-rate-switch ODB=...` |
+| Rate switch | at most 8 `rx_clk12` cycles, phases at least 500 ps | RTL 3.25 cycles, 502.347 ps; netlist 3.14 cycles, 25G low phase 487.06 ps at the slow corner and 3.10 cycles, 494.27 ps at the fast corner (open) | `make checks-rtl`, `make check-rate-switch ODB=...` |
 | Four-state reset | no control output unknown after reset | RTL known from 1,507 ps, final netlist from 2,512 ps | `make checks-rtl`, `make check-xreset ODB=...` |
 | Scan chains | 16 chains shift correctly | 10 of 16 on the final netlist (open) | `make check-scan-shift ODB=...` |
 | SLVT share | at most 35% of cells | 1.77% | `make check-vt-share ODB=...` |
