@@ -18,7 +18,21 @@ foreach vt $::env(VT_LIST) {
   lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
 filler_placement $fillers
+
+# Supplies
+# global_connect passes over cells held with dont_touch, which the clock
+# tree's buffers are, so the hold is lifted around it.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 
 # Checks
 check_placement -verbose
