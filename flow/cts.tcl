@@ -62,11 +62,13 @@ proc drives_registers {net} {
   return 0
 }
 
-# Rate-clock pin buffers
+# Clock pin buffers
 # Sign-off wants a buffer between each input pin and its logic, and
-# buffer_ports passes over clock inputs.
-foreach port {rx_clk25 rx_clk12} {
-  set pin_net [[$block findBTerm $port] getNet]
+# buffer_ports passes over clock inputs. Unbuffered, the scan_clk pin drove
+# the test muxes across the die with 0.5 ns slews.
+foreach port {rx_clk25 rx_clk12 scan_clk} {
+  set bterm [$block findBTerm $port]
+  set pin_net [$bterm getNet]
   set buffer [odb::dbInst_create $block [master BUFx12f_ASAP7_75t_SL] clock_pin_buffer_$port]
   set net [odb::dbNet_create $block clock_pin_net_$port]
   foreach iterm [$pin_net getITerms] {
@@ -75,6 +77,10 @@ foreach port {rx_clk25 rx_clk12} {
   }
   [$buffer findITerm A] connect $pin_net
   [$buffer findITerm Y] connect $net
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {max([$box xMin], [[$block getCoreArea] xMin])}] \
+    [expr {max([$box yMin], [[$block getCoreArea] yMin])}]
+  $buffer setPlacementStatus PLACED
 }
 
 set head {}
@@ -332,7 +338,7 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size 30 \
   -sink_clustering_max_diameter 40 \
-  -distance_between_buffers 100 \
+  -distance_between_buffers 40 \
   -apply_ndr none
 estimate_parasitics -placement
 sta::set_cmd_scene [sta::find_scene [lindex $scenes 0]]
@@ -340,7 +346,7 @@ set_propagated_clock [all_clocks]
 
 # Mux synchronizers off the tree
 # Each flop's clock is traced back through the tree's buffers and inverters
-# to the first other cell (the test mux) or the pin, and the flop is moved to
+# to the first other cell (the test mux) or the pin buffer, and the flop is moved to
 # a new net driven from there by a buffer or an inverter of the same
 # polarity, placed in the head.
 set sync_index 0
@@ -357,7 +363,7 @@ foreach flop $sync_flops {
         lappend inputs $iterm
       }
     }
-    if {[llength $inputs] != 1} break
+    if {[llength $inputs] != 1 || [string match clock_pin_buffer_* [$driver getName]]} break
     if {[string match INV* [[$driver getMaster] getName]]} {
       incr inversions
     }
@@ -534,19 +540,31 @@ check_placement
 
 # SRAM clocks on the register tree
 # Each SRAM gets a leaf buffer of its own beside its clock pin, driven from
-# the net above the leaf of its nearest channel registers. The buffer is a
-# leaf's size, since the clock pin alone is 25 fF.
-proc nearest_leaf {sram registers} {
+# the net above the nearest leaf of the tree that its own clock net grew
+# into, so that it stays behind its own clock gate. The buffer is a leaf's
+# size, since the clock pin alone is 25 fF.
+proc nearest_leaf {sram root_net} {
   set box [[$sram findITerm clk] getBBox]
   set x [um [$box xMin]]
   set y [um [$box yMin]]
   set best NULL
   set best_distance 1e9
-  foreach register $registers {
-    set net [[clock_pin $register] getNet]
-    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+  set pending [list $root_net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match BUF* [[$load getMaster] getName]] && [$load getFirstOutput] ne "NULL"} {
+        lappend pending [[$load getFirstOutput] getNet]
+      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set leaf 1
+      }
+    }
     set driver [[$net getFirstOutput] getInst]
-    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    if {!$leaf || ![string match BUF* [[$driver getMaster] getName]]} continue
     lassign [center $driver] dx dy
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$distance < $best_distance} {
@@ -560,7 +578,7 @@ proc nearest_leaf {sram registers} {
 set sram_index 0
 set sram_buffers [dict create]
 dict for {sram old_net} $srams {
-  set leaf [nearest_leaf $sram [channel_registers $sram]]
+  set leaf [nearest_leaf $sram $old_net]
   if {$leaf eq "NULL"} {
     error "cts: no leaf buffer near [$sram getName]"
   }

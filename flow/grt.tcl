@@ -30,7 +30,7 @@ tee -quiet -file $out/global_route.txt \
 # Every net that repair or legalization touches is routed again.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -hold \
   -setup_margin $::env(REPAIR_SETUP_MARGIN_PS) \
   -hold_margin $::env(REPAIR_HOLD_MARGIN_PS) \
