@@ -162,11 +162,11 @@ foreach mode {func_25g func_12g5} {
   # Duty cycle at the mux output: fall minus rise delay from the rate-clock pin
   set mux_out [get_pins -of_objects [get_nets core_clk] -filter direction==output]
   set master [expr {$mode eq "func_25g" ? "rx_clk25" : "rx_clk12"}]
-  set source [get_ports $master]
+  set source [sta::find_pin $master]
   set delays {}
   foreach edge {rise fall} {
     set at_pin [arrival $source $scene $master $edge max]
-    set at_mux [arrival $mux_out $scene $master $edge max]
+    set at_mux [arrival $mux_out $scene core_clk $edge max]
     if {$at_pin ne "" && $at_mux ne ""} {
       lappend delays [expr {$at_mux - $at_pin}]
     }
