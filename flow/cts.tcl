@@ -558,7 +558,9 @@ proc nearest_leaf {sram root_net} {
       if {![$iterm isInputSignal]} continue
       set load [$iterm getInst]
       if {[string match BUF* [[$load getMaster] getName]] && [$load getFirstOutput] ne "NULL"} {
-        lappend pending [[$load getFirstOutput] getNet]
+        if {[[$load getFirstOutput] getNet] ne "NULL"} {
+          lappend pending [[$load getFirstOutput] getNet]
+        }
       } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
         set leaf 1
       }
