@@ -15,3 +15,14 @@ place-3,69b074c,place,scan_shift,-70.2,-129.6,33.3,,,9383.7,53935,cts-2.rst
 cts-3,6c4610b,cts,func_25g,-1.8,-7.9,8.6,,,9877.3,57873,route-1.rst
 grt-3,6c4610b,grt,func_25g,10.8,0.0,-14.9,0,,9897.7,57962,route-1.rst
 route-3,6c4610b,route,func_25g,108.6,0.0,-53.7,,2,9897.7,57962,route-1.rst
+place-4,0185ed4,place,func_25g,12.8,0.0,12.5,,,9431.5,54082,route-4.rst
+place-4,0185ed4,place,func_12g5,194.0,0.0,12.5,,,9431.5,54082,route-4.rst
+place-4,0185ed4,place,scan_shift,-69.2,-127.8,33.3,,,9431.5,54082,route-4.rst
+cts-4,0185ed4,cts,func_25g,6.8,0.0,10.0,,,10152.5,60981,route-4.rst
+grt-4,0185ed4,grt,func_25g,10.1,0.0,8.9,0,,10249.4,62148,route-4.rst
+route-4,0185ed4,route,func_25g,84.5,0.0,-35.6,,0,10249.4,62148,route-4.rst
+eco-4,c0cbc07,eco,func_25g,0.7,0.0,-5.3,,0,10298.4,62820,route-4.rst
+cts-5,92ae1be,cts,func_25g,12.7,0.0,10.0,,,10157.2,61054,route-5.rst
+grt-5,92ae1be,grt,func_25g,9.8,0.0,4.4,0,,10265.4,61984,route-5.rst
+route-5,92ae1be,route,func_25g,85.3,0.0,-17.0,,0,10265.4,61984,route-5.rst
+eco-5,92ae1be,eco,func_25g,-1.4,-1.4,-8.0,,0,10306.8,62552,route-5.rst
