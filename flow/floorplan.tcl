@@ -36,21 +36,27 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The core is a 2:1 rectangle at 52% utilization. Its sides are multiples of
-# 2.16 um, which is a whole number of rows (0.27), sites (0.054) and M4 tracks
-# (0.048), so macros flush with a core edge keep their pins on track.
-set utilization 0.52
-set grid 2.16
+# The outline was fixed at the RTL freeze: a core of 280.80 by 140.40 um, which
+# is 52% utilization of the scan netlist of that time. Its sides are multiples of
+# 2.16 um, a whole number of rows (0.27), sites (0.054) and M4 tracks (0.048),
+# so macros flush with a core edge keep their pins on track. A netlist that
+# moves the utilization more than one point away from 52% stops here.
+set core_width 280.80
+set core_height 140.40
 set margin 2.16
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / 2.0) / $grid) * $grid}]
-set core_width [expr {2.0 * $core_height}]
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_x1 [expr {$core_x1 + $margin}]
 set die_y1 [expr {$core_y1 + $margin}]
+
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: utilization %.2f%% of a %.2f x %.2f um core" \
+  [expr {100.0 * $utilization}] $core_width $core_height]
+if {abs($utilization - 0.52) > 0.01} {
+  error [format "floorplan: utilization %.2f%%, expected 51 to 53%%" [expr {100.0 * $utilization}]]
+}
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_x1 $die_y1] \
