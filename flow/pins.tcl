@@ -5,12 +5,14 @@ set pin_dbu [$pin_block getDbUnitsPerMicron]
 
 # Macro edges that bound the east pins
 set bank_top 0
+set bank_left 1e9
 set table_bottom 1e9
 foreach inst [$pin_block getInsts] {
   set master [[$inst getMaster] getName]
   set box [$inst getBBox]
   if {$master eq "fakeram_256x128"} {
     set bank_top [expr {max($bank_top, double([$box yMax]) / $pin_dbu)}]
+    set bank_left [expr {min($bank_left, double([$box xMin]) / $pin_dbu)}]
   } elseif {$master eq "fakeram7_64x28"} {
     set table_bottom [expr {min($table_bottom, double([$box yMin]) / $pin_dbu)}]
   }
@@ -39,4 +41,11 @@ set_io_pin_constraint -pin_names {ldpc_*} \
   -region [format "right:%.3f-%.3f" [expr {$bank_top + 1.0}] [expr {$table_bottom - 1.0}]]
 
 # South: scan
-set_io_pin_constraint -pin_names {scan_*} -region bottom:*
+# The scan pins stay under the correlator, west of the banks. scan_clk sits at
+# the west end, the nearest point of the south edge to the mux: placed freely
+# it landed 290 um of wire from its pin buffer, and the pin net missed the
+# slew limit. M5 tracks lie at 0.012 + 0.048k um.
+set scan_clk_x [expr {0.012 + 0.048 * round((12.0 - 0.012) / 0.048)}]
+place_pin -pin_name scan_clk -layer M5 -location [list $scan_clk_x 0] -pin_size {0.024 0.24}
+set_io_pin_constraint -pin_names {scan_mode scan_en scan_in* scan_out*} \
+  -region [format "bottom:%.3f-%.3f" 14.0 [expr {$bank_left - 1.0}]]
