@@ -641,8 +641,8 @@ Cell count and CORR_TAPS
 ------------------------
 
 The size target counts placed cells, about 50,000, and placement adds scan hold repair,
-hold buffers on the SRAM inputs and the clock tree to the synthesized netlist. Our
-estimates by unit, before placement, are these.
+hold buffers on the SRAM inputs and the clock tree to the synthesized netlist. The
+estimates by unit before the first synthesis were these.
 
 .. list-table::
    :header-rows: 1
@@ -684,3 +684,62 @@ estimate, since the 50 ps hold comes from the typical-only model). With scan hol
 and the tree the placed count would reach about 55,800, 13% more. A tap is then worth about
 750 x 1.13, or 850 placed cells, and the 5,800 cells over the target call for about seven
 taps fewer, so ``CORR_TAPS`` would become 25.
+
+Measured size
+~~~~~~~~~~~~~
+
+The rule ran into its lower bound: ``CORR_TAPS`` is 24, the lowest value allowed, and the
+design is larger than planned at that value. The planned size is therefore the measured
+one, neither padded nor cut. The table gives it by unit at synthesis and by the stage that
+added cells after it. ``flow/size_report.py`` makes these figures from the synthesized and
+the final netlists; it counts a register and the logic of its inputs into the register's
+unit (logic that reaches only ports is top level), and leaves out taps and fill, as the
+placed-cell count does.
+
+Route 5 (flow of commit 92ae1be), from ``python3 flow/size_report.py`` on its netlists:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Unit or stage
+     - Cells
+   * - Search (``u_search``: correlator and detector, 24 taps)
+     - 18,132
+   * - Syndrome (``u_syndrome``)
+     - 12,214
+   * - Window and pre-lock buffer channels (``u_buffer``)
+     - 6,166
+   * - Burst control (``u_ctrl``)
+     - 5,034
+   * - Burst control, status events (``u_status``)
+     - 2,364
+   * - Rewind (``u_rewind``)
+     - 1,385
+   * - Register bridge, registers and counters (``u_regs``)
+     - 1,309
+   * - Burst control, descriptor FIFO (``u_desc_fifo``)
+     - 800
+   * - Register bridge, AXI4-Lite slave (``u_axi_slave``)
+     - 304
+   * - Clocks and resets (``u_clocks``)
+     - 219
+   * - Top level (port logic)
+     - 3,017
+   * - Synthesized total
+     - 50,944
+   * - Hold repair
+     - 7,403
+   * - Slew and load repair
+     - 2,806
+   * - Clock tree
+     - 777
+   * - Port buffers
+     - 440
+   * - Setup repair
+     - 198
+   * - Final total (16 synthesized cells removed)
+     - 62,552
+
+Hold repair is the largest addition, most of it on shift paths, where it is a cost of the
+scan chain order and not of the function.
