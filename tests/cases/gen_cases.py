@@ -57,6 +57,7 @@ MAC_DESC_AT_RESET = 2
 EV_DETECT_LATENCY = 1
 EV_LOCK_LATENCY = 2
 EV_COUNT_IS_SENT = 4
+EV_ANY_ORDER = 8
 
 # stream end kinds of the testbench
 END_FULL = 0
@@ -378,10 +379,33 @@ def summarize(results):
 ORDER_MARGIN = bm.EXACT_MARGIN
 
 
+# A rate switch may start 30 to 32 word times before its start, so a lock decision this
+# close to it may come before the switch, with it, or be held across it.
+SWITCH_ORDER_MARGIN = 8
+
+
+def switch_groups(events):
+    """Events around a rate switch that a lock decision makes free in order.
+
+    Returns the ids of the events that the testbench takes in any order among themselves.
+    """
+    free = set()
+    for model in {id(m): m for _, m, _ in events}.values():
+        for s in model.switches:
+            near = [e for e, m, _ in events
+                    if m is model and abs(e.nominal - (s - 1)) <= SWITCH_ORDER_MARGIN]
+            if any(e.code in (bm.LOCK, bm.FALSE_START) for e in near):
+                free.update(id(e) for e in near)
+    return free
+
+
 def check_order(events):
     """Events of different bursts that come close together could swap in the design."""
+    free = switch_groups(events)
     for (first, m1, _), (second, m2, _) in zip(events, events[1:]):
         if m1 is not m2 or second.nominal - first.nominal >= ORDER_MARGIN:
+            continue
+        if id(first) in free and id(second) in free:
             continue
         if first.burst == second.burst:
             continue
@@ -481,13 +505,15 @@ def write_run(run, results):
     with open(os.path.join(folder, "events.txt"), "w") as f:
         f.write(HEADER + "\n")
         f.write("// code tag info info_mask count_mask low high stream flags word_time latency [# rule]\n")
+        free = switch_groups(events)
         for event, model, offset in events:
             counts[event.code] += 1
             stream = event.stream + offset if event.stream >= 0 else -1
             note = run.notes.get(event.tag)
+            flags = event_flags(event) | (EV_ANY_ORDER if id(event) in free else 0)
             f.write("{} {} {:x} {:x} {:x} {} {} {} {} {} {}{}\n".format(
                 event.code, event.tag, event.info, event.info_mask, event.count_mask,
-                event.low, event.high, stream, event_flags(event), event.word_time,
+                event.low, event.high, stream, flags, event.word_time,
                 exact_latency(event, model), f" # {note}" if note else ""))
 
     # final counter reads, after the last epoch; setup accesses go first
@@ -741,9 +767,35 @@ def missed(taps):
     run.random_data(plan, end + 1, bm.CODEWORD_SAMPLES + 100)
     run.fill(plan, 480 + 700)
     expect += ["DETECT", "FALSE_START", "MISSED"]
-    run.end_time = start + 480 + 800
+
+    # A burst recovered from a false start locks in the cycle in which the switch for a
+    # 12.5G burst starts, while its replayed stream still runs and an empty window after
+    # it still searches. LOCK, TRUNCATED and MISSED (cause 2) arise together, so the
+    # MISSED waits in the queue, and it is the first event to do so since reset.
+    start = start + 480 + 800
+    a = run.burst(start, 0x44, 5, length=2)
+    false_end = 20 * 25 + 20
+    run.delimiter(a, false_end)
+    run.random_data(a, false_end + 1, 40 * 25)
+    true_end = 62 * 25 + 7
+    run.delimiter(a, true_end)
+    run.codeword(a, true_end + 1, 2, 3)
+    run.fill(a, (true_end + 1 + 2 * bm.CODEWORD_SAMPLES) // 25 + 2)
+    a["end"] = true_end
+    expect += ["DETECT", "FALSE_START", "DETECT"]
+    empty = run.burst(burst_end_time(a) + 6, 0x45, 5)
+    run.fill(empty, 200)
+    lock_at = start + SWITCH_CLUSTER_LOCK
+    b = true_burst(run, lock_at + bm.SWITCH_LEAD + SWITCH_CLUSTER_SHIFT, 0x46, 5, align=13,
+                   word=18, rate25=False)
+    expect += ["TRUNCATED", "MISSED", "LOCK", "DETECT", "LOCK"]
+    run.end_time = b["first"] + 2 * (18 + 14 + bm.LATENCY_LOCK + 20) + 200
     run.expect_codes = expect
     return run
+
+
+SWITCH_CLUSTER_LOCK = 1511
+SWITCH_CLUSTER_SHIFT = -6
 
 
 def back_to_back(taps):
