@@ -7,9 +7,12 @@ budgets. Every fault kept here was shown with a failing case. The fixes are now 
 interface specification and the plan, and the plan was checked a second time after them.
 A fault is serious when ordinary traffic or a stated target fails, and minor when only a
 corner case or a margin does. The covers are bench runs (named by their ``+test`` value),
-the project's own scripts and flow runs. The bench runs were made at ``CORR_TAPS`` = 24 in
-the sign-off bench check (lock, design and bench), and passed there means that every
-named run passed. Scripts and flow runs that have not been made yet read not run.
+the project's own scripts (named by their make target), the unit tests and flow runs. The
+bench runs were made at ``CORR_TAPS`` = 24 in the sign-off command's design, bench,
+mutants and coverage checks, and passed there means that every named run passed. The
+RTL scripts and unit tests were made on the same commit. Scripts and flow runs on the
+layout were made on route 5 and its sign-off run 3 (run record of route 5). A cover that
+misses its target reads miss, with its figure, and the miss stands in the open items.
 
 Review of the plan
 ------------------
@@ -43,8 +46,10 @@ Review of the plan
      - Forwarded clocks ``mac_clk`` and ``ldpc_clk`` from the ``core_clk`` tree, with the
        north and east port delays counted from them.
      - Every bench run drives and samples the MAC and decoder sides on the forwarded
-       clocks. Sign-off timing reads both as generated clocks.
-     - bench passed, timing not run
+       clocks. Sign-off timing reads both as generated clocks of ``core_clk`` (slack
+       check).
+     - bench passed. The slack check on route 5 misses only at internal endpoints (1.4 ps
+       setup, 8.0 ps hold), none of them a MAC or decoder port
    * - DR-3
      - With a toggle handshake, ``aresetn`` alone clears the request while the core side
        keeps the old level, and the core repeats the last write. ``core_rst_n`` alone makes
@@ -65,10 +70,11 @@ Review of the plan
        gate enables and the registers that wake a control unit sit on an ungated branch,
        and no control gate's enable depends on a register that software writes. The
        syndrome gate also opens for shift-table accesses.
-     - Four-state reset simulation with no window open. ``registers``, loading and reading
-       back the shift table while idle.
-     - ``registers`` passed (commit f56da6a). The four-state reset check passed on the RTL
-       in all three cases (``make checks-rtl``)
+     - Four-state reset simulation with no window open (``make check-xreset``, on the RTL
+       in ``make checks-rtl``). ``registers``, loading and reading back the shift table
+       while idle.
+     - ``registers`` passed. The four-state reset check passed on the RTL and on the final
+       netlist of route 5 in all three cases, every output known from 2,512 ps
    * - DR-5
      - A burst scheduled 4 word times after the previous one waits until that burst's
        stream has drained, about 16 cycles. After a false-start recovery in the first burst
@@ -88,16 +94,21 @@ Review of the plan
      - ``scan_clk`` becomes the mux's third gated input. The head cells and trunk buffers
        are SLVT, and the trunk runs on M7 at double width and spacing. Stage budget of 130,
        105 and 70 ps.
-     - Skew and insertion script after the clock tree, every corner, both functional modes
-     - not run
+     - Clock report (``make clock-report``): insertion and skew after the clock tree,
+       every corner, both functional modes
+     - miss: 423.5 ps insertion and 83.6 ps skew at the slow corner on route 5, against
+       350 and 80 ps; the typical and fast corners pass
    * - DR-7
      - At 995.328 MHz each phase is 502.35 ps. An OR2x2 at 5.8 fF (37.2 ps rise, 40.1 ps
        fall at SS) alone leaves a low phase of 499.4 ps, under the 500 ps limit.
      - Serious
      - Phases are measured at the mux output with the rate clocks at their true
        frequencies. The mux gates' loads keep fall minus rise within 2 ps at every corner.
-     - Rate-switch simulation on the RTL and on the SDF-annotated final netlist
-     - not run
+     - Rate-switch simulation (``make check-rate-switch``) on the RTL and on the
+       SDF-annotated final netlist, and the clock report's duty-cycle distortion
+     - miss: passed on the RTL. On route 5 with the slow SDF the 25G low phase is 486.7 ps
+       against 500 ps, so the fast SDF was not run, and the distortion from the rate-clock
+       pin to the mux output is 16.5 ps at the slow corner against 2 ps
    * - DR-8
      - 49,200 synthesized cells at 32 taps grow by scan hold repair, about 5,000 SRAM input
        hold buffers and the clock tree to about 55,800 placed, against about 50,000.
@@ -105,8 +116,10 @@ Review of the plan
      - ``CORR_TAPS`` is set from the synthesized count plus the expected growth, confirmed
        at the first placement, and set once more if the placed count is off by over 5%.
        Each bank is clocked no later than its channel registers.
-     - Placed cell count at the first placement, in the run table
-     - not run
+     - Placed cell count at each placement, in the run table
+     - miss: 54,187 cells at the first placement, 54,082 at placement 4 and 62,552 in the
+       final database of route 5, against about 50,000, with ``CORR_TAPS`` at its lowest
+       allowed value of 24
    * - DR-9
      - A core reset in mid-burst at 12.5G stops the ``rx_clk12`` side and starts the
        ``rx_clk25`` side on separate synchronizers, which can leave a 250 ps phase.
@@ -116,7 +129,8 @@ Review of the plan
        the normal break-before-make handshake.
      - Rate-switch simulation with a core reset in mid-burst at 12.5G. ``core_reset``, a core
        reset in mid-burst at 12.5G.
-     - ``core_reset`` passed, rate-switch simulation passed on the RTL
+     - ``core_reset`` passed. The rate-switch simulation passed on the RTL. On route 5 with
+       the slow SDF its only errors are the low phases of DR-7
    * - DR-10
      - The synchronous reset clears the FIFO at the first edge after ``core_rst_n`` falls,
        while ``mac_desc_ready`` is still high, so a descriptor taken at the pins is lost.
@@ -149,8 +163,10 @@ Review of the plan
      - Minor
      - The ``phy``, ``mac`` and ``ldpc`` port registers are held within 25 ps of their mean
        at every corner.
-     - Port-register spread script at every corner, and the skew and insertion script
-     - not run
+     - Clock report (``make clock-report``): port-register spread at every corner, and its
+       insertion and skew
+     - port-register spread passed at every corner on route 5 (23.3 ps at the slow corner
+       against 25 ps); insertion and skew miss at the slow corner (DR-6)
 
 Review of the revised plan
 --------------------------
@@ -228,8 +244,9 @@ Review of the revised plan
        synchronizer. The timebase adds the held count plus the fixed time of the handshake.
      - ``alternating``, each window within one word time of its start, and the rate-switch
        simulation
-     - ``alternating`` passed, and the rate-switch simulation passed on the RTL (``make
-       checks-rtl``, commit f56da6a). Its netlist run is in the sign-off record
+     - ``alternating`` passed. The rate-switch simulation passed on the RTL (``make
+       checks-rtl``). On route 5 with the slow SDF every switch ends within 3.2 ``rx_clk12``
+       cycles, and its only errors are the low phases of DR-7
 
 Changes after the reviews
 -------------------------
@@ -256,7 +273,7 @@ necessary and the runs that cover the change.
        configuration and patterns), each enabled from its own unit's registers and the one
        always-clocked register that can wake it, never from a value that software writes.
        The timebase, the port registers and the switch timer stay ungated.
-     - Every bench run, the burst-control unit test of the gate holds, the four-state reset
-       check and the idle-power check
-     - bench, unit tests and reset check passed (f56da6a). Idle power is 13.45% on the
-       final database of route 3, see the sign-off record
+     - Every bench run, the burst-control unit test of the gate holds (``ctrl``), the
+       four-state reset check and the idle-power check (``make check-idle-power``)
+     - bench, unit test and reset check passed. Idle power is 13.87% of full load on the
+       final database of route 5, against 15%
