@@ -785,17 +785,21 @@ def missed(taps):
     expect += ["DETECT", "FALSE_START", "DETECT"]
     empty = run.burst(burst_end_time(a) + 6, 0x45, 5)
     run.fill(empty, 200)
-    lock_at = start + SWITCH_CLUSTER_LOCK
-    b = true_burst(run, lock_at + bm.SWITCH_LEAD + SWITCH_CLUSTER_SHIFT, 0x46, 5, align=13,
-                   word=18, rate25=False)
+    b = true_burst(run, start + RECOVERED_LOCK + SWITCH_START, 0x46, 5, align=13, word=18,
+                   rate25=False)
     expect += ["TRUNCATED", "MISSED", "LOCK", "DETECT", "LOCK"]
     run.end_time = b["first"] + 2 * (18 + 14 + bm.LATENCY_LOCK + 20) + 200
     run.expect_codes = expect
     return run
 
 
-SWITCH_CLUSTER_LOCK = 1511
-SWITCH_CLUSTER_SHIFT = -6
+# The recovered burst at the end of the missed run locks this many word times after its
+# window opens, and a switch starts this many before the next start (both seen in a trace
+# of the missed run; the model's replay latency puts the lock 5 later, and its switch one
+# earlier). Any order passes, so only the queue path that the cluster takes depends on
+# these values.
+RECOVERED_LOCK = 1506
+SWITCH_START = 31
 
 
 def back_to_back(taps):
