@@ -99,7 +99,8 @@ eco: $(ECO_DIR)/$(DESIGN_NAME).odb
 
 # Fill, checks, netlist, parasitics, GDS and picture
 FINAL_DIR  := $(BUILD_DIR)/final
-FINAL_HASH  = $(shell { echo '$(BACKEND_VARS)'; cat $(ECO_DIR)/$(DESIGN_NAME).odb $(BACKEND_FILES) flow/finish.tcl flow/stream.py; } | sha256sum | cut -d' ' -f1)
+FINAL_HASH  = $(shell { echo '$(BACKEND_VARS)'; cat $(ECO_DIR)/$(DESIGN_NAME).odb $(BACKEND_FILES) flow/finish.tcl flow/stream.py \
+                flow/picture.py flow/unit_picture.py flow/size_report.py; } | sha256sum | cut -d' ' -f1)
 STREAM_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 $(FINAL_DIR)/inputs.sha256: $(ECO_DIR)/$(DESIGN_NAME).odb FORCE
@@ -111,6 +112,9 @@ $(FINAL_DIR)/$(DESIGN_NAME).odb: $(FINAL_DIR)/inputs.sha256
 	$(PYTHON_EXE) flow/stream.py $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).gds \
 	  $(STREAM_TECH) $(DESIGN_NAME) $(PICTURE_LEFS) $(GDS_FILES)
 	$(PYTHON_EXE) flow/picture.py $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).png 1200 $(PICTURE_LEFS)
+	$(PYTHON_EXE) flow/unit_picture.py $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).v \
+	  $(FINAL_DIR)/units.png 800 $(PICTURE_LEFS) > $(FINAL_DIR)/units.txt
+	python3 flow/size_report.py $(SYNTH_DIR)/$(DESIGN_NAME).v $(FINAL_DIR)/$(DESIGN_NAME).v > $(FINAL_DIR)/size.txt
 
 $(FINAL_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).odb
 
