@@ -592,14 +592,94 @@ Power grid and IR drop
 
 Static IR drop must stay within 2.5% per rail at the typical corner, which is 17.5 mV of
 0.7 V on VDD and as much on VSS. The command computes it at the workload's power, with
-3.5 mW added for each bank and 0.6 mW for each shift-table macro. Those make 29.8 mW, about
-42.6 mA at 0.7 V. The logic's share comes from the ``workload25`` run on the final netlist,
-which has not been made yet.
+3.5 mW added for each bank and 0.6 mW for each shift-table macro, and feeds each rail over
+its M9 supply pins. On route 5 the instances drew 73.7 mW: 45.6 mW in the banks, 8.7 mW in
+the shift tables and 19.3 mW in the logic.
 
-The bank row is the densest load, 28 mW on about 198 by 84 um, or about 1.7 W/mm2. Each
-bank draws 5 mA through its M4 straps, which the M5 straps crossing it join to the M8 and
-M9 grid. As a guide, a bank allowed half the budget on its own path, 8.75 mV, may have at
-most 1.75 ohm between the M9 pins and its M4 straps.
+The load is far from even. Current density, at 0.7 V:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Load
+     - Power and area
+     - Current
+     - Density
+   * - Logic
+     - 19.3 mW on 27,900 um2
+     - 27.6 mA
+     - 1.0 uA/um2
+   * - Bank
+     - 5.7 mW on 16.72 x 84 um
+     - 8.1 mA
+     - 5.8 uA/um2
+   * - Shift table
+     - 2.9 mW on 14.63 x 6 um
+     - 4.2 mA
+     - 47 uA/um2
+
+A shift table draws 2.3 mW of its own Liberty power besides the 0.6 mW added, on a
+sixteenth of a bank's area, so the three tables in the north-east corner set the grid. A
+strap of width w and sheet resistance R on a pitch p, fed at both ends by the layer above
+at a span L, collects J·p per micron and drops at most J·p·R·L²/(8w) at mid-span. A via
+array drops the current of its p by L share through its cut resistance over the number of
+cuts. The sheet resistances are the kit's as sign-off reads them: M4 0.487, M5 0.463, M8
+and M9 0.401 ohm a square; V4 and V5 11.8, V6 and V7 8.2 and V8 6.3 ohm a cut.
+
+Each layer's share at the shift tables, with these formulas, for route 5's grid and the
+present one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Layer
+     - Route 5
+     - Present grid
+     - What sets it
+   * - M4 bars, V4
+     - about 12 mV
+     - about 3 mV
+     - M5 pitch over the table (bar run to the nearest strap)
+   * - M5, 0.12 um
+     - 58 mV (p 5.4, L 21.6)
+     - 3.2 mV (p 2.7, L 7.2)
+     - M5 pitch and M8 pitch
+   * - V5 to V7 stack, 8 cuts a layer
+     - 19 mV (5.5 mA a stack)
+     - 3.2 mV (0.9 mA)
+     - the M5 by M8 area each stack serves
+   * - M8, 1.6 um
+     - about 8 mV (tables beyond the last M9 strap)
+     - 1.2 mV (p 7.2, L 10.8)
+     - M9 pitch
+   * - M9, 1.6 um
+     - none (fed along its length)
+     - none
+     -
+
+These are single-path bounds and do not add up exactly, since the mesh shares current
+between paths. The logic alone would need little: with 1.0 uA/um2, M5 at 5.4 um and M8 at
+21.6 um drop about 1 mV. The banks' 5.8 uA/um2 gave 7 mV on route 5's grid. So:
+
+- M1 and M2 rails of 18 nm on every row, as the cells need them.
+- M5 straps 0.12 um wide, VDD and VSS 0.192 um apart, every 2.7 um. This is the width
+  whose stacked vias and spacing passed the deck on route 5; the pitch brings five or six
+  straps of each rail across every shift table. The offset keeps each strap at least
+  150 nm from the banks' and tables' signal pins.
+- No straps on M6 and M7, which stay signal layers. M5 reaches M8 through stacks of eight
+  rows of cuts with a cut pitch of 78 nm, whose M6 and M7 landings are 0.6 and 1.6 um
+  long.
+- M8 straps 1.6 um wide, 1.6 um apart, every 7.2 um (pdngen wants at least 6.4 um for
+  this width and spacing).
+- M9 straps 1.6 um wide every 10.8 um, which puts one of each rail over the shift tables.
+  They are the block's supply pins, joined to M8 by 14 by 14 cuts at a pitch of 114 nm.
+
+The straps take these shares of the signal tracks, counting each strap's width and its
+spacing to a minimum-width wire: M5 10 of every 56 tracks (18%, against 9% on route 5's
+5.4 um pitch, where signals used 3% of M5), and on M3, M4, M6 and M7 only the short
+landings of the via stacks.
 
 The 2.5% is the block's own drop, from its M9 pins. On the chip the drop from the bumps to
 those pins comes on top of it, as the integration notes explain under IR drop.

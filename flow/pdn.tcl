@@ -14,15 +14,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# M1 and M2 rails on every row, M5 straps every 5.4 um that also run over the
-# banks, and an M8 and M9 mesh whose M9 straps are the block's supply pins.
-# Signals keep M6 and M7: M5 reaches M8 through stacked vias only.
+# M1 and M2 rails on every row, M5 straps every 2.7 um that also run over the
+# macros, an M8 mesh every 7.2 um, and M9 straps every 10.8 um that are the
+# block's supply pins. Signals keep M6 and M7: M5 reaches M8 through stacked
+# vias only. The pitches follow from the shift tables' current density (plan,
+# Power grid and IR drop). The M5 offset keeps every strap at least 150 nm from
+# the bank and table pins, which are 24 nm deep on the macros' edges, so that
+# no strap stands over a pin's via access.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.084
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 7.2 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
