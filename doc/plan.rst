@@ -676,10 +676,15 @@ between paths. The logic alone would need little: with 1.0 uA/um2, M5 at 5.4 um 
 - M9 straps 1.6 um wide every 10.8 um, which puts one of each rail over the shift tables.
   They are the block's supply pins, joined to M8 by 14 by 14 cuts at a pitch of 114 nm.
 
+On route 5's cells and workload this grid estimates 13.1 mV, 1.87%, on VDD and 9.0 mV,
+1.28%, on VSS, against 66.6 and 60.7 mV with route 5's grid (run record IR 1).
+
 The straps take these shares of the signal tracks, counting each strap's width and its
-spacing to a minimum-width wire: M5 10 of every 56 tracks (18%, against 9% on route 5's
-5.4 um pitch, where signals used 3% of M5), and on M3, M4, M6 and M7 only the short
-landings of the via stacks.
+spacing to a minimum-width wire: on M5 10 of every 56 tracks, 18%, against 9% with route
+5's 5.4 um pitch, where signals used 3% of M5. On M3, M4, M6 and M7 they take only the
+short landings of the via stacks. Global routing's resources on route 5's cells fall by
+7.1% on M5, 3.6% on M3, 3.1% on M6, 2.4% on M4 and less than 0.5% on M2 and M7 against
+route 5's grid.
 
 The 2.5% is the block's own drop, from its M9 pins. On the chip the drop from the bumps to
 those pins comes on top of it, as the integration notes explain under IR drop.
