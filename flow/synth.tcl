@@ -52,7 +52,6 @@ flatten
 
 # The low bits of product_last are loaded with constants. Removed, they would
 # leave RTL registers without a partner in equivalence, so they stay flops.
-# opt_dff still slices the constant bit 0 off x_keep, keep or not.
 setattr -set keep 1 w:u_search.u_detect.product_last %ci1 c:* %i
 opt_expr
 opt_clean

@@ -65,7 +65,7 @@ module bsync_rewind (
   // Realigned word
   logic        x_first;
   logic        x_cw_start;
-  logic [4:0]  x_keep;
+  logic [4:1]  x_keep;
   logic [99:0] x_data;
   logic        x_live;
 
@@ -82,7 +82,7 @@ module bsync_rewind (
       x_data <= merged;
       x_first <= entry_first;
       x_cw_start <= entry_cw_start;
-      for (int g = 0; g < 5; g++) begin
+      for (int g = 1; g < 5; g++) begin
         x_keep[g] <= !entry_last || 3'(g) <= entry_phase;
       end
     end
@@ -95,10 +95,16 @@ module bsync_rewind (
   assign syn_data = x_data;
 
   // Past the burst's last sample
+  // The first group is always kept, since no phase is below zero, so it has no keep
+  // flop: synthesis would remove one loaded with a constant.
   logic [99:0] x_kept;
 
   for (genvar i = 0; i < 25; i++) begin : g_keep
-    assign x_kept[4*i +: 4] = x_keep[i/5] ? x_data[4*i +: 4] : 4'd0;
+    if (i < 5) begin : g_first
+      assign x_kept[4*i +: 4] = x_data[4*i +: 4];
+    end else begin : g_rest
+      assign x_kept[4*i +: 4] = x_keep[i/5] ? x_data[4*i +: 4] : 4'd0;
+    end
   end
 
   // Port registers

@@ -46,8 +46,6 @@ Open (rows in `signoff/pending`):
 - Sign-off run 3 fails rtl, slack, electrical, clocks, ir and record. Setup misses by
   1.4 ps at one endpoint and hold by 8.0 ps at four. Static IR drop is 9.5% against
   2.5%, in the first run where the check ran, and has not been diagnosed.
-- The RTL check finds 20 LDPC data registers different from the RTL, because synthesis
-  removes `u_rewind.x_keep[0]`, a register loaded with a constant and never reset.
 - At the slow corner the clock report gives 423.5 ps of insertion and 83.6 ps of skew.
 - The combining gate of the clock mux falls about 15 ps slower than it rises, so the
   25G low phase is 486.7 ps against 500 ps in the SDF-annotated rate-switch bench. No
