@@ -453,12 +453,23 @@ to the ``switch_done`` edge.
 No phase of ``core_clk`` may be shorter than 500 ps. The rate clocks' half periods are
 502.35 ps at 995.328 MHz and 1,004.7 ps at 497.664 MHz, so at 25G the path from the pin to
 the mux output may distort the duty cycle by 2.35 ps at most. The fall delay minus the rise
-delay along that path is held within 2 ps at every corner, which leaves 0.35 ps. The loads
-of the side gates and the combining gate decide it. For example, an OR2x2 driving 5.8 fF at
-SS rises in 37.2 ps and falls in 40.1 ps, and that gate alone would leave a low phase of
-499.4 ps. The simulation measures every phase at the mux output with both rate clocks at
-their true frequencies. It must run with a time precision of 10 fs or finer, because at
-1 ps the half period of 502.35 ps cannot be represented.
+delay along that path is held within 2 ps at every corner, which leaves 0.35 ps. A single
+gate cannot hold it. An OR3 is a NOR3 and an inverter, and only the falling edge passes the
+NOR3's rise through three PMOS in series, so an OR3x2 falls 15 ps slower than it rises at
+SS and no size of it comes within 10 ps. The combining gate is therefore two NOR3x1 in
+series, the second with its other inputs tied low, and the active side enters pin A of
+both. Each edge rises through one NOR3 and falls through the other, so the slow rise lies
+in both edges' paths and cancels at every corner. What is left comes from the stages'
+different loads (a NOR3 input against the trunk driver) and from the pin buffer and side
+gate, which are not paired. The clock tree stage makes the second NOR3 SLVT and leaves the
+first LVT. STA on the route-5 layout with these cells swapped in gives 0.3, -0.1 and -0.2
+ps at the slow, typical and fast corners, against 16.9, 10.9 and 8.2 ps with the OR3x2. The
+cost is one more gate in the head: the rising edge reaches the mux output 21 ps later at
+SS. The side gates keep their latches, so an enable, including the asynchronous clear of
+the ``rx_clk12`` side, reaches the combining gate only while its clock is low, and the mux
+stays glitch-free and break-before-make. The simulation measures every phase at the mux
+output with both rate clocks at their true frequencies. It must run with a time precision
+of 10 fs or finer, because at 1 ps the half period of 502.35 ps cannot be represented.
 
 Clock tree
 ----------
@@ -490,7 +501,8 @@ leads to them. We plan the insertion by stage.
      - Contents
      - Budget (ps)
    * - Head
-     - Pin buffer, side gate, combining gate and root gate, all SLVT
+     - Pin buffer, side gate, combining gate (two NOR3) and root gate, all SLVT but the
+       first NOR3
      - 130
    * - Trunk
      - About 320 um on M7 at double width and spacing, with its repeaters

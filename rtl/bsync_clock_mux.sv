@@ -106,6 +106,8 @@ module bsync_clock_mux (
   );
 
   // Combining gate
+  // It is two NOR3 stages, not an OR3, so that the rising and the falling edge each pass
+  // one slow three-PMOS rise and the 25G duty cycle keeps its 2.35 ps budget.
   bsync_clock_or u_combine (
     .clk_a   (gated_25),
     .clk_b   (gated_12),

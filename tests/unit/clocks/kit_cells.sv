@@ -21,14 +21,14 @@ module ICGx1_ASAP7_75t_L (
 
 endmodule
 
-module OR3x2_ASAP7_75t_L (
+module NOR3x1_ASAP7_75t_L (
   input  logic A,
   input  logic B,
   input  logic C,
   output logic Y
 );
 
-  assign Y = A || B || C;
+  assign Y = !(A || B || C);
 
 endmodule
 
