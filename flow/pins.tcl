@@ -25,10 +25,12 @@ if {$table_bottom > $die_height} {
 
 # Rate clocks
 # Both sit together on the west edge, level with the top of the banks, next
-# to the glitch-free mux. M4 tracks lie at 0.012 + 0.048k um.
+# to the glitch-free mux. M4 tracks lie at 0.012 + 0.048k um. A location is
+# the pin's centre, so each pin stands half its length inside the edge: at
+# the edge itself, half of it lay outside the outline.
 set clock_y [expr {0.012 + 0.048 * round(($bank_top - 0.012) / 0.048)}]
-place_pin -pin_name rx_clk25 -layer M4 -location [list 0 $clock_y] -pin_size {0.24 0.024}
-place_pin -pin_name rx_clk12 -layer M4 -location [list 0 [expr {$clock_y + 0.96}]] -pin_size {0.24 0.024}
+place_pin -pin_name rx_clk25 -layer M4 -location [list 0.12 $clock_y] -pin_size {0.24 0.024}
+place_pin -pin_name rx_clk12 -layer M4 -location [list 0.12 [expr {$clock_y + 0.96}]] -pin_size {0.24 0.024}
 
 # West: PHY samples
 set_io_pin_constraint -pin_names {phy_*} -region left:*
@@ -46,6 +48,6 @@ set_io_pin_constraint -pin_names {ldpc_*} \
 # it landed 290 um of wire from its pin buffer, and the pin net missed the
 # slew limit. M5 tracks lie at 0.012 + 0.048k um.
 set scan_clk_x [expr {0.012 + 0.048 * round((12.0 - 0.012) / 0.048)}]
-place_pin -pin_name scan_clk -layer M5 -location [list $scan_clk_x 0] -pin_size {0.024 0.24}
+place_pin -pin_name scan_clk -layer M5 -location [list $scan_clk_x 0.12] -pin_size {0.024 0.24}
 set_io_pin_constraint -pin_names {scan_mode scan_en scan_in* scan_out*} \
   -region [format "bottom:%.3f-%.3f" 14.0 [expr {$bank_left - 1.0}]]
