@@ -134,21 +134,54 @@ clock-report: $(filter $(FINAL_DIR)/%,$(CLOCK_ODB))
 	  grep -q '^PASS ' $$log || { echo "FAIL $$corner: no figure measured (see $$log)"; status=1; }; \
 	done; exit $$status
 
-# Hand-off views: abstract, constraints of every mode, a timing model a corner
+# Hand-off views: abstract, netlists, constraints of every mode, a timing
+# model for each functional mode and corner, parasitics and GDS
 HANDOFF_DIR     := $(BUILD_DIR)/handoff
+HANDOFF_CHECKS  := $(HANDOFF_DIR)/checks
 HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODELS  := func_25g func_12g5
+HANDOFF_STA     ?= sta
 
-# One session for each mode's constraints and for each corner's model
+# One session a view, its messages in a log that is shown when it fails
+handoff_view = $(1) $(OPENROAD_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$(2).log 2>&1 || \
+	  { tail -n 5 $(HANDOFF_DIR)/$(2).log; exit 1; }
+
+# Each view is then read back as the chip reads it, one session a view.
+# Every check runs, and a view that does not load fails the target. The
+# constraints are read by OpenSTA with an empty environment, from a folder
+# of their own, so that no file of the repository and no variable of the
+# flow can stand in for them.
+handoff_check = $(1) > $(HANDOFF_CHECKS)/$(2).log 2>&1; code=$$?; \
+	  grep -hE '^(PASS|FAIL) ' $(HANDOFF_CHECKS)/$(2).log; \
+	  grep -qE '^PASS ' $(HANDOFF_CHECKS)/$(2).log && [ $$code = 0 ] || \
+	  { echo "FAIL $(2): see $(HANDOFF_CHECKS)/$(2).log"; false; }
+SDC_CHECK_ENV   = env -i PATH=$$PATH HANDOFF_MODE=$$mode HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+	  HANDOFF_LIBS="$(SLOW_LIB_FILES) $(MACRO_LIB_FILES)" DESIGN_NAME=$(DESIGN_NAME)
+
 handoff: $(FINAL_DIR)/$(DESIGN_NAME).odb
-	@mkdir -p $(HANDOFF_DIR)
-	HANDOFF_VIEW=lef $(OPENROAD_RUN) -log $(HANDOFF_DIR)/lef.log flow/handoff.tcl > /dev/null
+	@rm -rf $(HANDOFF_DIR); mkdir -p $(HANDOFF_CHECKS)
+	$(call handoff_view,HANDOFF_VIEW=lef,lef)
+	$(call handoff_view,HANDOFF_VIEW=netlist,netlist)
 	for mode in $(SDC_MODES); do \
-	  HANDOFF_VIEW=sdc HANDOFF_MODE=$$mode $(OPENROAD_RUN) -log $(HANDOFF_DIR)/$$mode.log flow/handoff.tcl > /dev/null || exit 1; \
+	  $(call handoff_view,HANDOFF_VIEW=sdc HANDOFF_MODE=$$mode,$$mode); \
 	done
-	for corner in $(HANDOFF_CORNERS); do \
-	  HANDOFF_VIEW=model HANDOFF_CORNER=$$corner $(OPENROAD_RUN) -log $(HANDOFF_DIR)/$$corner.log flow/handoff.tcl > /dev/null || exit 1; \
-	done
-	cp $(FINAL_DIR)/$(DESIGN_NAME).v $(FINAL_DIR)/$(DESIGN_NAME).spef $(FINAL_DIR)/$(DESIGN_NAME).gds $(HANDOFF_DIR)/
+	for mode in $(HANDOFF_MODELS); do for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_view,HANDOFF_VIEW=model HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner,$$mode.$$corner); \
+	done; done
+	cp $(FINAL_DIR)/$(DESIGN_NAME).spef $(FINAL_DIR)/$(DESIGN_NAME).gds $(HANDOFF_DIR)/
+	@status=0; \
+	for mode in $(HANDOFF_MODELS); do for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_check,HANDOFF_CHECK=abstract HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	    $(OPENROAD_RUN) flow/handoff_check.tcl,abstract.$$mode.$$corner) || status=1; \
+	done; done; \
+	$(call handoff_check,HANDOFF_CHECK=netlist $(OPENROAD_RUN) flow/handoff_check.tcl,netlist) || status=1; \
+	for mode in $(SDC_MODES); do \
+	  $(call handoff_check,(cd $(HANDOFF_CHECKS) && $(SDC_CHECK_ENV) $(HANDOFF_STA) -no_splash -threads 1 \
+	    -exit $(abspath flow/handoff_sdc_check.tcl)),sdc.$$mode) || status=1; \
+	done; \
+	$(call handoff_check,$(PYTHON_EXE) flow/handoff_gds.py $(HANDOFF_DIR)/$(DESIGN_NAME).gds \
+	  $(DESIGN_NAME) $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(STREAM_TECH),gds) || status=1; \
+	exit $$status
 
 # Sign-off: the flow from a clean build to GDS, the sign-off command, and the
 # project's own checks on the final database. The parts are independent

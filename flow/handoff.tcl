@@ -1,10 +1,10 @@
 # Hand-off views of the finished bsync (openroad flow/handoff.tcl)
 #
-# HANDOFF_VIEW is lef, sdc (of the mode HANDOFF_MODE) or model (at the corner
-# HANDOFF_CORNER). Each mode and each corner takes a session of its own:
-# write_sdc writes the constraints of the mode read last, whatever set_mode
-# says, and with several corners loaded the fast model takes the slow
-# clock-to-output.
+# HANDOFF_VIEW is lef, netlist, sdc (of the mode HANDOFF_MODE) or model (of
+# HANDOFF_MODE at the corner HANDOFF_CORNER). Each mode and each corner takes
+# a session of its own: write_sdc writes the constraints of the mode read
+# last, whatever set_mode says, and with several corners loaded the fast
+# model takes the slow clock-to-output.
 
 set top $::env(DESIGN_NAME)
 set final $::env(BUILD_DIR)/final
@@ -13,38 +13,204 @@ file mkdir $out
 set view $::env(HANDOFF_VIEW)
 
 read_db $final/$top.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
 set ::clock_tree_built 1
 set ::flow_scan_en_free 0
 
+proc read_text {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc write_text {file text} {
+  set channel [open $file w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
 # Abstract
+# The abstract writer covers every layer that the block uses, M8 and M9
+# included, out to any pin shape beyond the outline. The chip may route over
+# the block on M8 between the grid's straps and joins the supply pins on M9,
+# so the obstructions are the outline on M1 to M7 and the straps themselves
+# on M8, and the implant layers are left out.
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $out/$top.lef
+  write_abstract_lef -bloat_occupied_layers $out/$top.bloated.lef
+  set text [read_text $out/$top.bloated.lef]
+  set obs_start [string first "\n  OBS\n" $text]
+  if {$obs_start < 0} {
+    error "handoff: no OBS section in the abstract"
+  }
+  set outline [format "%.3f %.3f %.3f %.3f" 0 0 $die_width $die_height]
+  set obs "\n  OBS\n"
+  foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    append obs "    LAYER $layer ;\n      RECT $outline ;\n"
+  }
+  append obs "    LAYER M8 ;\n"
+  set straps 0
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} continue
+        append obs [format "      RECT %.3f %.3f %.3f %.3f ;\n" \
+          [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+          [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+        incr straps
+      }
+    }
+  }
+  if {!$straps} {
+    error "handoff: no M8 straps found for the obstructions"
+  }
+  append obs "  END\nEND $top\n\nEND LIBRARY\n"
+  write_text $out/$top.lef "[string range $text 0 $obs_start-1]$obs"
+  file delete $out/$top.bloated.lef
+  exit
+}
+
+# Netlists, without and with the physical-only cells
+# A physical-only cell is one whose pins are all supplies: fill and taps here,
+# decap where a later flow adds it.
+if {$view eq "netlist"} {
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set signal 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          incr signal
+        }
+      }
+      if {!$signal && ![$master isBlock]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $out/$top.v
+  write_verilog -include_pwr_gnd $out/$top.physical.v
   exit
 }
 
 # Constraints of one mode as read on the layout
-# Read at the slow corner, whose register arrivals pick the reference pins of
-# the port budgets. The pins' drivers stay in, as the block was closed with them.
+# The register arrivals at the slow corner, with the final parasitics, pick
+# the reference pins of the port budgets. The first reading has ideal clocks,
+# since OpenSTA crashes when an input delay with a reference pin is replaced,
+# and the second one, after the parasitics, picks the pins. The pins' drivers
+# stay in, as the block was closed with them. The header states the units,
+# since the values are in ps and fF and a reader would take ns and pF.
+set mode $::env(HANDOFF_MODE)
 if {$view eq "sdc"} {
-  set mode $::env(HANDOFF_MODE)
+  set ::clock_tree_built 0
+  set ::flow_scan_en_free 1
   set ::env(STAGE_SCENES) $mode:slow
   source [file dirname [info script]]/scenes.tcl
-  write_sdc -no_timestamp $out/$top.$mode.sdc
+  read_spef $final/$top.spef
+  read_modes_with_tree
+
+  # scan_en is held high in shift, as sign-off holds it, only once the
+  # reference pins are picked: OpenSTA passes no clock through a clock gate
+  # whose SE is held at 1, and the mean would count only the registers
+  # outside the gates.
+  if {$mode eq "scan_shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+  }
+  write_sdc -no_timestamp $out/$top.$mode.raw.sdc
+  set header "# $top, mode $mode: constraints of the final layout, generated by flow/handoff.tcl\n"
+  append header "# Port budgets count from the clock arrival at the -reference_pin registers.\n"
+  append header "set_units -time ps -capacitance fF -resistance kOhm -voltage V -current mA\n"
+  write_text $out/$top.$mode.sdc "$header[read_text $out/$top.$mode.raw.sdc]"
+  file delete $out/$top.$mode.raw.sdc
   exit
 }
 
-# Timing model of the main mode at one corner
+# Timing model of one functional mode at one corner
 # The pins' drivers are left out, since the model would count the clock
 # pin's driver into every arc and the top's own drivers come on top.
 set corner $::env(HANDOFF_CORNER)
 set ::flow_handoff_views 1
-set ::env(STAGE_SCENES) func_25g:$corner
+set ::env(STAGE_SCENES) $mode:$corner
 source [file dirname [info script]]/scenes.tcl
 read_spef $final/$top.spef
 
+# Forwarded clocks
+# The model writer gives mac_clk and ldpc_clk clock-to-output arcs that mix
+# the rate clock's two edges half a period apart, through which a chip can't
+# trace a generated clock. They get a plain clock path instead, measured here
+# before the generated clocks go: the late arrival of each edge at the pin's
+# driver over a range of loads. The port's own load is put back afterwards.
+set rate_clock [dict get {func_25g rx_clk25 func_12g5 rx_clk12} $mode]
+set half_period [expr {[get_property [get_clocks $rate_clock] period] / 2.0}]
+set loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16 184.32}
+set forwarded {}
+foreach port {mac_clk ldpc_clk} {
+  set driver [get_pins -of_objects [get_nets $port] -filter "direction == output"]
+  set early [expr {[get_property $driver arrival_min_rise]}]
+  set late [expr {[get_property $driver arrival_max_rise]}]
+  puts [format "%s at the block's load: rise %.1f ps late, %.1f ps early, fall %.1f ps late" $port \
+    $late $early [expr {[get_property $driver arrival_max_fall] - $half_period}]]
+  foreach load $loads {
+    set_load $load [get_ports $port]
+    foreach property {arrival_max_rise arrival_max_fall slew_max_rise slew_max_fall} {
+      set value [get_property $driver $property]
+      if {$property eq "arrival_max_fall"} {
+        set value [expr {$value - $half_period}]
+      }
+      dict lappend forwarded $port,$property [format %.3f $value]
+    }
+  }
+}
+source $::env(SDC_DIR)/boundary.sdc
+
 # A model gives arcs only to clocks defined at its pins, so the core and
-# forwarded clocks, generated inside the block, are removed. rx_clk25 then
-# reaches the core registers and the forwarded clock pins through the mux,
-# and every core port is timed against it.
+# forwarded clocks, generated inside the block, are removed. The mode's rate
+# clock then reaches the core registers and the forwarded clock pins through
+# the mux, and every core port is timed against it.
 delete_generated_clock [get_clocks {core_clk mac_clk ldpc_clk}]
-write_timing_model -scene func_25g_$corner $out/${top}_$corner.lib
+set model $out/${top}_${mode}_$corner.lib
+write_timing_model -scene ${mode}_$corner -library_name ${top}_${mode}_$corner -cell_name $top $model.raw
+
+# Area and supplies
+# The writer gives the cells' area, not the outline's, and makes the supply
+# pins signal inputs, which the chip's netlist would then have to drive.
+set text [read_text $model.raw]
+if {![regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> voltage]} {
+  error "handoff: no nominal voltage in $model.raw"
+}
+set area [format "%.3f" [expr {$die_width * $die_height}]]
+set replaced [regsub {\n(\s*)area : [0-9.]+\s*\n} $text "\n\\1area : $area;\n" text]
+foreach {pin type value} [list VDD primary_power $voltage VSS primary_ground 0] {
+  set pattern [format {\n(\s*)pin\("%s"\) \{[^\}]*\}} $pin]
+  set pg_pin [format "\n\\1pg_pin(\"%s\") \{\n\\1  voltage_name : %s;\n\\1  pg_type : %s;\n\\1\}" $pin $pin $type]
+  incr replaced [regsub $pattern $text $pg_pin text]
+  incr replaced [regsub {\n(\s*)nom_voltage[^\n]*\n} $text "&\\1voltage_map($pin, $value);\n" text]
+}
+foreach port {mac_clk ldpc_clk} {
+  set pattern [format {\n    pin\("%s"\) \{\n.*?\n    \}\n} $port]
+  if {![regexp $pattern $text original] || ![regexp {capacitance : ([0-9.]+)} $original -> capacitance]} {
+    error "handoff: no pin $port in $model.raw"
+  }
+  set pin "\n    pin(\"$port\") \{\n      direction : output;\n      capacitance : $capacitance;\n"
+  append pin "      timing() \{\n        related_pin : \"$rate_clock\";\n"
+  append pin "        timing_sense : positive_unate;\n        timing_type : combinational;\n"
+  foreach {group property} {cell_rise arrival_max_rise rise_transition slew_max_rise
+                             cell_fall arrival_max_fall fall_transition slew_max_fall} {
+    append pin "        $group\(forwarded_clock_load\) \{\n"
+    append pin "          values(\"[join [dict get $forwarded $port,$property] {, }]\");\n        \}\n"
+  }
+  append pin "      \}\n    \}\n"
+  incr replaced [regsub $pattern $text $pin text]
+}
+set template "  lu_table_template(forwarded_clock_load) \{\n    variable_1 : total_output_net_capacitance;\n"
+append template "    index_1(\"[join $loads {, }]\");\n  \}\n"
+incr replaced [regsub {\n  lu_table_template} $text "\n$template&" text]
+if {$replaced != 8} {
+  error "handoff: $model.raw lacks the area, a supply pin or a forwarded clock ($replaced of 8 edits)"
+}
+write_text $model $text
+file delete $model.raw
