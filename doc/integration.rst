@@ -6,44 +6,133 @@ port's upstream samples from the burst-mode PHY on its west edge, talks to the M
 the AXI4-Lite fabric on its north edge, hands bursts to the LDPC decoder on its east edge,
 and has its scan pins on the south edge. The ports and registers are specified in the
 interface specification, and the sizes and budgets behind the figures below are derived in
-the plan. None of the hand-off views has been built yet, so the figures here are the
-plan's.
+the plan.
 
-Connections
------------
+The block is not signed off. Every measured figure in this note is listed with the run that
+gave it under `Measured figures`_ at the end, and figures that will move with the next run
+are not repeated in the text. The current table comes from route 5, the final database of
+the last full build, from sign-off run 3 on that database (signoff-3), and from
+``make handoff`` on it. The SRAM views are
+typical-only models, so every figure whose path or power goes through an SRAM is an
+estimate, and the table marks each one.
+
+Placing the block
+-----------------
+
+The outline is 285.12 by 144.72 um, with the core 2.16 um inside it on every side. The
+block's rows, taps and power grid end about 2.15 um inside the outline, and the margin
+holds only the signal pins and their routing. The views were checked in orientation R0. Each instance goes on
+the chip with its origin on a multiple of 0.048 um in both directions, so that its pins,
+which sit on the M4 and M5 tracks (0.048 um pitch, 0.012 um offset), stay on the chip's
+tracks. A copy flipped north to south keeps its PHY and decoder edges but needs its
+origin 0.024 um off that grid in y to keep the west and east pins on track. It has not
+been tried.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 40 20 30
+   :widths: 10 10 12 68
 
    * - Edge
+     - Layer
+     - Pins
      - Ports
-     - Clock
-     - Connects to
    * - West
-     - ``rx_clk25``, ``rx_clk12``, ``phy_data[99:0]``
-     - ``core_clk``
-     - The port's PHY, adjacent
+     - M4
+     - 102
+     - ``rx_clk25`` and ``rx_clk12`` together at y = 86.2 um, level with the top of the
+       bank row, and ``phy_data[99:0]`` from y = 41 to 75 um
    * - North
-     - ``core_rst_n``, ``mac_clk``, ``mac_tb_sync``, ``mac_desc_*``, ``mac_stat_*``
-     - ``mac_clk``, with ``core_rst_n`` asynchronous
-     - The MAC
-   * - North
-     - ``aclk``, ``aresetn``, ``s_axi_*``
-     - ``aclk``
-     - The SoC fabric, 500 MHz
+     - M5
+     - 205
+     - ``core_rst_n``, ``mac_clk``, ``mac_tb_sync``, ``mac_desc_*``, ``mac_stat_*``,
+       ``aclk``, ``aresetn`` and ``s_axi_*``, mostly from x = 157 to 284 um
    * - East
-     - ``ldpc_clk``, ``ldpc_data[99:0]``, ``ldpc_valid``, ``ldpc_cw_start``, ``ldpc_tag[7:0]``
-     - ``ldpc_clk``
-     - The LDPC decoder
+     - M4
+     - 111
+     - ``ldpc_clk``, ``ldpc_data[99:0]``, ``ldpc_valid``, ``ldpc_cw_start`` and
+       ``ldpc_tag[7:0]``, from y = 87 to 123 um, between the bank row and the shift-table
+       SRAMs
    * - South
-     - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - ``scan_clk``
-     - The chip's test controller
+     - M5
+     - 35
+     - ``scan_in[15:0]``, ``scan_out[15:0]`` and ``scan_en`` near the west corner,
+       ``scan_mode`` and ``scan_clk`` at x = 215 um
+
+Every edge carries pins, so no edge of one instance may abut another instance or a block
+whose pins would face them. The chip leaves a routing channel along each edge, sized by
+its own router for the pin counts above.
+
+Inside the outline, M1 to M7 are the block's own, and the abstract obstructs them over the
+whole outline. On M8 the block has its grid's horizontal straps, 1.6 um wide every 10.8 um
+(VDD at y = 8.56 + 21.6k um, VSS at y = 5.36 + 21.6k um), and the abstract obstructs only
+those, so the chip may route M8 between them. On M9 the block's vertical supply straps are
+its supply pins, and the rest of M9 above the block is free.
+
+Connections and timing budgets
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 16 22 22
+
+   * - Ports
+     - Clock they are timed by
+     - Direction
+     - Budget at 25G
+     - Budget at 12.5G
+   * - ``phy_data[99:0]``
+     - ``rx_clk25`` or ``rx_clk12`` (``core_clk``)
+     - in
+     - 400 ps max, 40 ps min
+     - 800 ps max, 80 ps min
+   * - ``mac_tb_sync``, ``mac_desc_valid``, ``mac_desc_data[63:0]``
+     - ``mac_clk``
+     - in
+     - 550 ps max, 0 min
+     - 1,100 ps max, 0 min
+   * - ``mac_desc_ready``, ``mac_stat_*``
+     - ``mac_clk``
+     - out
+     - 550 ps max, 0 min
+     - 1,100 ps max, 0 min
+   * - ``ldpc_*``
+     - ``ldpc_clk``
+     - out
+     - 450 ps max, 0 min
+     - 900 ps max, 0 min
+   * - ``s_axi_*``
+     - ``aclk``
+     - in, out
+     - 1,000 ps max, 0 min
+     - 1,000 ps max, 0 min
+   * - ``core_rst_n``, ``aresetn``
+     - asynchronous
+     - in
+     - 500 ps, and 1,500 ps from the pin to every register it reaches
+     - the same
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``core_clk``, and ``scan_clk`` in ``scan_shift``
+     - in, out
+     - 500 ps max, 0 min; 2,000 ps in ``scan_shift``
+     - 500 ps max, 0 min; 2,000 ps in ``scan_shift``
+   * - ``scan_en``
+     - ``scan_clk`` in ``scan_shift``, held low in function
+     - in
+     - 2,000 ps max, 0 min in ``scan_shift``
+     - the same
+
+A budget is the part of the period that the chip may use outside the block: an input
+delay for inputs and an output delay for outputs. The PHY, AXI and scan budgets count from
+the clock's arrival at the block's registers, so the chip must deliver the rate clocks to
+the PHY's launch registers late by the block's insertion delay (the ``core_clk`` register
+arrival in the table of measured figures), or count the difference against the budget.
+The MAC and LDPC budgets count from the forwarded clock at the block's pin, which already
+carries that delay. The margin that each interface keeps inside the block beyond its
+budget is in the table of measured figures.
 
 Both rate clocks must run whenever the PHY is up. They come from the same PHY PLL, at
-995.328 and 497.664 MHz. In functional use ``scan_mode``, ``scan_en`` and ``scan_clk`` are
-held low.
+995.328 and 497.664 MHz. ``aclk`` runs at 500 MHz from the SoC fabric, asynchronous to
+the rest. In functional use ``scan_mode``, ``scan_en`` and ``scan_clk`` are held low.
 
 Forwarded clocks
 ----------------
@@ -55,25 +144,24 @@ while the block switches between them. Every port on the MAC and decoder sides i
 and captured on the rising edge of its forwarded clock, and the port budgets count from
 that clock at the block's pin.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - Ports
-     - 25G
-     - 12.5G
-   * - ``mac_*`` in and out, on ``mac_clk``
-     - 550 ps
-     - 1,100 ps
-   * - ``ldpc_*`` out, on ``ldpc_clk``
-     - 450 ps
-     - 900 ps
-
 The MAC and the decoder must clock their interface registers from these pins, not from a
 copy of a PHY clock. Because the forwarded clocks stop during a switch, nothing moves on
 either interface while ``core_clk`` is held, so a descriptor presented by the MAC is never
 lost and no stream word is sent. A MAC that runs its scheduler on a clock of its own needs
 its own crossing behind the interface registers, for example an asynchronous FIFO.
+
+Each forwarded clock leaves the block between about 295 ps (fast corner) and 430 ps (slow
+corner) after the rate clock's edge at the block's pin. Its falling edge comes later than
+its rising edge, so the high phase at the pin is longer than the rate clock's. Both
+figures are in the table of measured figures, and no port uses the falling edge. In chip
+timing, each forwarded clock is a generated clock on the instance's pin, whose master is
+the mode's rate clock at the instance's pin (``rx_clk25`` in ``func_25g``, ``rx_clk12``
+in ``func_12g5``):
+
+::
+
+   create_generated_clock -name mac_clk_3 -divide_by 1 \
+     -source [get_pins u_bsync_3/rx_clk25] [get_pins u_bsync_3/mac_clk]
 
 The decoder gets 100 soft samples on every ``ldpc_clk`` cycle while ``ldpc_valid`` is high,
 with no ready, and ``ldpc_cw_start`` marks each word in which a codeword starts. The stream
@@ -101,21 +189,37 @@ place the window's first ``WARMUP`` words (16 after reset) in the preamble ahead
 delimiter, since those words set the correlation floor, and the delimiter must end within
 ``SEARCH_LIMIT`` words (512 after reset) of the window's first word.
 
-Gap before a change of rate
----------------------------
+Rate switch seen from the MAC
+-----------------------------
+
+The MAC chooses the rate of each burst in its descriptor, and the block switches
+``core_clk`` on its own. Seen from the MAC, a switch is a pause of both forwarded clocks.
+
+1. The descriptor of a burst at the other rate reaches the head of the block's FIFO.
+2. 32 word times before that burst's start, the block starts the switch. ``core_clk``, and
+   with it ``mac_clk`` and ``ldpc_clk``, stops for at most 8 ``rx_clk12`` cycles (about
+   16 ns, or 16 word times).
+3. The forwarded clocks restart at the new rate. The timebase has counted the word times
+   of the pause, and the window opens on time.
 
 The MAC must leave at least 64 word times (about 64 ns) between the last sample of a burst
 and the start of a burst of the other rate. Bursts of the same rate need no gap. The block
-starts the rate switch 32 word times before the new burst's start, so the new window opens
-on time after a switch of at most 16 word times. The other 32 word times cover the drain of
-the old burst's stream, which ends 14 cycles after its last sample was on the pins, 14 word
-times at 25G and 28 at 12.5G.
+starts the switch 32 word times before the new burst's start, so the new window opens on
+time after a switch of at most 16 word times. The other 32 word times cover the drain of
+the old burst's stream, which ends 14 cycles after its last sample was on the pins, 14
+word times at 25G and 28 at 12.5G.
 
 The descriptor of a burst at the other rate must therefore reach the head of the block's
-FIFO more than 32 word times before its start, because the switch starts at once if it comes later and the window
-then opens late. If the gap is shorter, or the old stream runs late after a false-start
-recovery, the old stream ends with TRUNCATED and any search still running ends with MISSED
-(cause 2). A lock check still running is held across the switch and reports after it.
+FIFO more than 32 word times before its start, because the switch starts at once if it
+comes later and the window then opens late. If the gap is shorter, or the old stream runs
+late after a false-start recovery, the old stream ends with TRUNCATED and any search still
+running ends with MISSED (cause 2). A lock check still running is held across the switch
+and reports after it.
+
+While the forwarded clocks are stopped, the MAC's and the decoder's interface registers
+see no edge, and the block's ports hold their values. No phase of ``core_clk`` may be
+shorter than 500 ps through a switch. The rate-switch bench checks the switch time and
+the phases at the mux output, and its results are in the table of measured figures.
 
 Resets
 ------
@@ -142,14 +246,24 @@ Each reset acts on its own domain alone.
      - The AXI port accepts nothing and sends no response. An access in flight is completed
        in the core or not at all, never in part. Bursts go on as before.
      - The port accepts an access within 4 ``aclk`` cycles.
+   * - Both
+     - Both of the above. The AXI port takes nothing and no burst runs.
+     - Each domain leaves reset by its own row above, in either order. Core registers
+       answer SLVERR until the bridge has seen the core leave reset.
 
-The core's registers reset synchronously on ``core_clk``, which the reset moves to
-``rx_clk25``, so ``rx_clk25`` must run during a core reset. If the block was at 12.5G when
-the reset came, the forwarded clocks finish their current ``rx_clk12`` high phase and
-restart from ``rx_clk25`` within 2.5 ``rx_clk25`` cycles of the pin falling. At power-up
-they run from ``rx_clk25`` within the same time, so they are running before the minimum
-reset of four ``rx_clk25`` cycles ends. The MAC sees no status for bursts in flight, and it
-must send their descriptors again, after a new ``mac_tb_sync``.
+``core_rst_n`` must stay low for at least four ``rx_clk25`` cycles, with ``rx_clk25``
+running. The core's registers reset synchronously on ``core_clk``, which the reset moves to
+``rx_clk25``. If the block was at 12.5G when the reset came, the forwarded clocks finish
+their current ``rx_clk12`` high phase and restart from ``rx_clk25`` within 2.5 ``rx_clk25``
+cycles of the pin falling. At power-up they run from ``rx_clk25`` within the same time, so
+they are running before the minimum reset ends. The MAC sees no status for bursts in
+flight, and it must send their descriptors again, after a new ``mac_tb_sync``. Both resets
+are asynchronous at the pins, and each is timed inside the block from its pin to the
+register it reaches, with the budget in the table above.
+
+At power-up both resets are held together. The four-state reset bench holds them from time
+0 with every register unknown, and checks that no control output is unknown once they are
+released (see the table of measured figures).
 
 After an ``aresetn`` alone, software cannot tell whether a write in flight took effect.
 Configuration, pattern and shift-table writes give the same result when repeated, so
@@ -190,11 +304,52 @@ three words. For example, row 5 of column 3 with a shift of 200 is the field 1 (
 at 0x434, which adds 0x0200_0000 there, and its high four bits (11) go to bits 3 to 0 of
 ``SHIFT[3][2]`` at 0x438, which adds 0xB.
 
+Scan
+----
+
+In ``scan_shift`` mode (``scan_mode`` high), ``core_clk`` and every register clock run from
+``scan_clk`` at up to 200 MHz, resets are held off, and the clock gates are open while
+``scan_en`` is high. The block's 11,546 scan flops form 16 chains of 721 to 725 flops, from
+``scan_in[i]`` to ``scan_out[i]`` on the south edge. They invert the data in places, so a
+shift test compares against each chain's own order and polarity. Leaving scan mode is not
+glitch-free, so a core reset must follow it, and the rate clocks must be low or running
+during scan.
+
+In functional use the chip holds ``scan_mode``, ``scan_en`` and ``scan_clk`` low. The
+``scan_in`` pins must be driven (tied or from the test controller), although nothing
+reads them in function, and ``scan_out`` carries no meaning there. The block's
+constraints hold ``scan_mode`` and ``scan_en`` at 0 in both functional modes, and at 1 in
+``scan_shift``, so a chip that lets them move in function is outside what was timed.
+
+Supplies and IR drop
+--------------------
+
+The block has one supply, VDD at 0.7 V nominal (0.63 V at the slow corner and 0.77 V at
+the fast one), and its ground VSS. Its supply pins are its M9 straps, 13 for each net,
+1.6 um wide, running the height of the core from y = 2.151 to 142.569 um. VDD straps are
+at x = 8.56 + 21.6k um and VSS straps at x = 5.36 + 21.6k um (left edges, k = 0 to 12).
+The chip joins them with its own M9 straps over the same positions. The block's grid carries them down through M8 and M5 to
+the M1 and M2 rails and the SRAMs' M4 straps.
+
+The block is held to a static drop of 2.5% per rail at the typical corner, 17.5 mV of
+0.7 V, measured from its own M9 supply pins, which its check treats as ideal sources. On
+the chip the grid drops further between the bumps and those pins, and the two drops add.
+The chip's grid therefore gets its total budget less the block's 2.5%. For example, a chip
+that allows 5% from bump to transistor leaves 2.5% for its own grid down to each block's
+pins. The block does not meet its share yet. Its measured drop, worst at the upper
+shift-table SRAM in the north-east corner, is in the table of measured figures.
+
+The drop figure is computed at the power of the ``workload25`` run at the typical corner.
+It assumes 3.5 mW for each of the eight 256x128 banks and 0.6 mW for each of the three
+64x28 shift-table SRAMs, 29.8 mW in all, added to what their typical-only Liberty views
+give on that run. The block's total power and the macros' share of it are in the table of
+measured figures. Most of the macro current is drawn in the bank row along the south
+edge, and the chip's grid carries eight such blocks.
+
 Modes and constraints
 ---------------------
 
-The block is closed in three modes on one layout, with one SDC for each mode. The SDCs are
-built from shared files arranged by clock and interface.
+The block is closed in three modes on one layout, with one SDC for each mode.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +370,7 @@ built from shared files arranged by clock and interface.
    * - ``scan_shift``
      - ``scan_clk``
      - 5,000 ps
-     - ``scan_mode`` high, shift paths only. Setup uncertainty 150 ps.
+     - ``scan_mode`` and ``scan_en`` high, shift paths only. Setup uncertainty 150 ps.
 
 In both functional modes ``core_clk`` is a generated clock at the mux output whose master is
 the selected rate clock, so its latency counts from the rate-clock pin. ``mac_clk`` and
@@ -223,73 +378,207 @@ the selected rate clock, so its latency counts from the rate-clock pin. ``mac_cl
 count from them. ``aclk`` (2,000 ps, setup uncertainty 40 ps) is asynchronous to the rest.
 It crosses into ``core_clk`` only through the register bridge and the reset synchronizers,
 and each crossing has a ``set_max_delay`` bound with its hold check set false. Hold
-uncertainty is 8 ps on every clock.
+uncertainty is 8 ps on every clock. The timing corners are SS (0.63 V, 100 C), TT (0.7 V,
+25 C) and FF (0.77 V, 25 C), with 5% on-chip variation, and the SRAMs' delays take a
+further 10% because their views are typical-only.
 
 At the chip, each instance can run at either rate on its own. The eight instances share no
 path with each other, so timing every instance in both functional modes covers any mix of
-rates. The chip's MAC and decoder registers are timed against the forwarded clocks at the
-block's pins, with the budgets above.
+rates.
 
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views from the routed database.
+``make handoff`` builds the views from the final database into ``build/bsync/handoff/``,
+reads each one back as the chip would, and fails if one of them does not load or breaks
+one of the checks described below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 45 40
+   :widths: 26 44 30
 
-   * - View
+   * - File
      - Contents
      - Use at the chip
-   * - GDS
-     - The routed layout
-     - Assembly, DRC and LVS
-   * - LEF
-     - Outline of about 270 by 135 um (the first synthesis sets the final size), pins by
-       edge, supply pins on M9, and obstructions over the routing layers
+   * - ``bsync.gds``
+     - The filled layout, streamed through the platform's KLayout technology and layer
+       map. The SRAM cells are empty, since the kit has no layout for its SRAM models.
+     - Assembly, DRC and LVS, with the SRAM layouts merged in
+   * - ``bsync.lef``
+     - Abstract: the outline, the signal pins on their edges and layers, VDD and VSS on
+       M9, the outline obstructed on M1 to M7 and the grid's straps on M8
      - Floorplan and routing
-   * - Liberty
-     - A timing model of func_25g at each corner. The core ports are timed against
-       ``rx_clk25`` at its pin, through the clock mux and tree, and the AXI ports against
-       ``aclk``. The pins' drivers are left out, because the chip's netlist gives them.
+   * - ``bsync_MODE_CORNER.lib``
+     - A timing model of ``func_25g`` or ``func_12g5`` at the slow, typical or fast corner,
+       six in all, each with the cell ``bsync``
      - Chip timing with the block as a cell
-   * - Netlist
-     - The final Verilog netlist with scan
-     - Gate-level simulation, equivalence, flat timing
-   * - SPEF
-     - Parasitics of the final layout at each corner
-     - Flat timing across the hierarchy
-   * - SDC
-     - One file for each of the three modes, with the pins' drivers and loads that the
-       block was closed with
-     - The block's clocks, exceptions and port budgets in chip timing
+   * - ``bsync.v``, ``bsync.physical.v``
+     - The final netlist with scan, without and with the physical-only cells (fill and
+       taps; the block has no decap cells). The second one also has the supply
+       connections.
+     - Simulation, equivalence and flat timing; LVS
+   * - ``bsync.spef``
+     - Parasitics of the final layout from the kit's one set of extraction rules, which
+       serve all three corners
+     - Flat timing across the boundary
+   * - ``bsync.MODE.sdc``
+     - The constraints of each of the three modes, in one file each, written by the timer
+       from the layout with ``set_units`` at the top (ps and fF). They source nothing and
+       read no variable. The port budgets count from named registers' clock pins, picked
+       at the slow corner as the registers nearest the mean clock arrival, and the
+       pins' drivers and loads are those the block was closed with.
+     - Timing the block alone on its netlist and SPEF
 
-The block uses M1 to M7 for signals and M8 and M9 for its grid, so the chip routes no
-signal across it. Flat timing on the netlist and SPEF is the more exact check across the
-block's boundary, and the Liberty model serves the chip's own closure.
+How the modes are carried in the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-IR drop
--------
+There is one model for each functional mode and corner, and the chip times each mode with
+that mode's three models. A single model for both modes was not written, for three
+reasons. The rate clock that times the core ports is chosen inside the block by the mux
+select, which a model cannot hold by case analysis, so a merged model would time every core
+port against both rate clocks at once. The forwarded clocks would then carry both rate
+clocks, and every MAC and LDPC path would be timed between them as well. And the two modes
+differ in their crossing bounds, which scale with the period. Scan shift has no model,
+because the chip times its test paths flat or at the test controller's budgets.
 
-The block is held to a static drop of 2.5% per rail at the typical corner, 17.5 mV of
-0.7 V, measured from its own M9 supply pins, which its check treats as ideal sources. On
-the chip the grid drops further between the bumps and those pins, and the two drops add.
-The chip's grid therefore gets its total budget less the block's 2.5%. For example, a chip
-that allows 5% from bump to transistor leaves 2.5% for its own grid down to each block's
-pins.
+In each model the core ports, including ``core_rst_n`` and ``scan_out``, are timed against
+the mode's rate clock at its pin, through the mux and the tree. The AXI ports and
+``aresetn`` are timed against ``aclk``. The forwarded clocks are plain clock paths from the
+rate-clock pin, so that a generated clock on the instance's pin (as above) gets the
+block's latency. The arcs carry the block's own on-chip variation and the SRAMs' 10%, and
+the pins' drivers are left out, since the chip's netlist gives them. The pins that have no
+arc are those that nothing times in function: ``scan_mode`` and ``scan_en``, held low, the
+``scan_in`` pins, the reserved descriptor bits ``mac_desc_data[63:57]``, which nothing
+reads, and ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``, which are tied low.
 
-Each block draws 29.8 mW in its macros (3.5 mW for each of the eight banks and 0.6 mW for
-each of the three shift-table SRAMs), about 42.6 mA at 0.7 V, plus the power of its logic,
-which the ``workload25`` power run will give and which has not been run yet. Most of the
-macro current is drawn in the bank row along the south edge. The chip's grid carries eight
-such blocks.
+Each forwarded-clock arc has one value for each load, the late one. Its early arrival is
+about 13% shorter (see the table of measured figures), and a model cannot hold both, so
+hold on the MAC and LDPC interfaces must be checked flat, on the netlist and SPEF, or with
+that difference taken as margin.
 
-Scan
-----
+How the views were read back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In ``scan_shift`` mode (``scan_mode`` high), ``core_clk`` and every register clock run from
-``scan_clk`` at up to 200 MHz, resets are held off, and the clock gates are open while
-``scan_en`` is high. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` on the south
-edge. They invert the data in places, so a shift test compares against each chain's own
-order and polarity.
+Each view is loaded by the tool that the chip would use, in a session of its own (the
+abstract once with each model).
+
+- The abstract and each of the six models are read in a fresh OpenROAD session with the
+  kit's technology LEF alone, and linked under a small top that instantiates ``bsync``.
+  The check compares the abstract with the layout's outline and the interface
+  specification's edges, the model's pins with the abstract's, and every model pin's arcs
+  with the clock that should time it. Under the top, with clocks on the top's pins and
+  the forwarded clocks generated on the instance's pins, no endpoint is left
+  unconstrained.
+- The netlist with physical-only cells is linked in OpenROAD against the kit's cell and
+  SRAM abstracts, every supply pin is connected, and the netlist without them has the
+  same logic cells.
+- Each mode's SDC is read by OpenSTA with the netlist and SPEF, in an empty environment
+  and from a folder of its own. A warning while reading, an object that matches nothing,
+  an unconstrained endpoint, a net with loads but no parasitics, or any line that sources
+  a file or reads a variable fails the check. The slack that these sessions give at the
+  slow corner equals sign-off's to 0.2 ps in every mode.
+- The GDS is read in KLayout, with one top cell ``bsync``, the abstract's outline, shapes
+  on M1 to M9 and V0 to V8, a label on every signal pin, and a layout in every cell but the
+  SRAMs.
+
+OpenSTA passes no rising edge through a clock gate whose SE is held at 1, so in the
+``scan_shift`` check the constant on ``scan_en`` is moved from the port to the scan flops'
+SE pins, where it means the same. A timer without that limit reads the file as it is.
+
+What was not checked
+--------------------
+
+- No chip has been built with the views. The abstract, the models and the GDS have not
+  been placed, routed, timed or verified at a top, and neither abutment of the chip's
+  cells to the outline nor a block beside the PHY and the decoder has been tried.
+- ``rx_clk25`` and ``rx_clk12`` are placed with their centre on the west edge, so their
+  M4 pin shapes reach 0.12 um outside the outline, in the abstract and in the GDS. The
+  hand-off check fails on them until the pin placement is moved inward.
+- The models have not been compared with flat timing of the block at a top. They time the
+  forwarded clocks with the late value only, and they have no arc for the reset's direct
+  path from ``core_rst_n`` to ``mac_desc_ready``, which is bounded inside the block.
+- The SPEF comes from the kit's one set of extraction rules, so the slow and fast corners
+  have no worst and best parasitics of their own.
+- The SRAM views are typical-only, so every timing, power and drop figure through an SRAM
+  is an estimate, and the GDS has no layout for them.
+- The block is not signed off. Sign-off run 3 misses setup, hold, slew, clock-pin slew and
+  IR drop by the figures in the table below, and the clock report, the rate-switch bench
+  and the IR drop have open items of their own.
+
+Measured figures
+----------------
+
+Each figure names the run that gave it. route 5 is the final database of the last full
+build, signoff-3 is sign-off run 3 on it, and hand-off is ``make handoff`` on it. An
+estimate rests on the SRAMs' typical-only views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Figure
+     - Value
+     - Run
+   * - Outline, die and core
+     - 285.12 x 144.72 um (41,262.6 um2), core 280.80 x 140.40 um
+     - signoff-3
+   * - Cells, area
+     - 62,552 placed cells, 10,306.8 um2 of cells and 11,499.2 um2 of macros
+     - signoff-3
+   * - Setup slack, slow corner
+     - func_25g -1.4 ps at one endpoint, a bank's read data (estimate); func_12g5
+       +183.5 ps; scan_shift +226.8 ps
+     - signoff-3
+   * - Hold slack, fast corner
+     - -8.0 ps at four endpoints (shift paths into ``hit_addr``), the same in all three
+       modes
+     - signoff-3
+   * - Setup and hold slack of the hand-off SDC with the netlist and SPEF, slow corner
+     - func_25g -1.4 and +25.1 ps; func_12g5 +183.5 and +25.1 ps; scan_shift +226.6 and
+       +25.1 ps
+     - hand-off
+   * - Interface margin beyond the budget, func_25g, slow corner, setup and hold
+     - ``phy_data`` 178.3 and 157.9 ps; MAC inputs 33.1 and 217.7 ps; MAC outputs 94.5 and
+       93.5 ps; LDPC outputs 185.2 and 59.0 ps; AXI inputs 765.7 and 37.0 ps; AXI outputs
+       216.7 and 350.6 ps
+     - hand-off
+   * - Interface margin beyond the budget, func_12g5, slow corner, setup
+     - ``phy_data`` 748.3 ps; MAC inputs 453.1 ps; MAC outputs 514.5 ps; LDPC outputs
+       705.2 ps
+     - hand-off
+   * - ``core_clk`` register arrival from the rate-clock pin, mean, func_25g
+     - 368.6 ps slow, 292.7 ps typical, 252.8 ps fast
+     - signoff-3
+   * - ``aclk`` register arrival from its pin, mean
+     - 107.4 ps slow, 81.5 ps typical, 68.5 ps fast
+     - signoff-3
+   * - ``core_clk`` insertion and skew, slow corner
+     - 423.5 ps (limit 350) and 83.6 ps (limit 80); typical 338.1 and 66.9 ps, fast 294.6
+       and 59.4 ps
+     - route 5, clock report
+   * - ``mac_clk`` at its pin after the ``rx_clk25`` edge, rising, late and early
+     - 425.8 and 370.2 ps slow, 340.8 and 297.3 ps typical, 294.8 and 257.6 ps fast
+     - hand-off
+   * - ``ldpc_clk`` at its pin after the ``rx_clk25`` edge, rising, late and early
+     - 426.5 and 370.7 ps slow, 343.0 and 299.1 ps typical, 297.8 and 260.2 ps fast
+     - hand-off
+   * - Forwarded clocks' falling edge after their rising edge's latency, slow corner
+     - 54.1 ps (``mac_clk``), 55.3 ps (``ldpc_clk``)
+     - hand-off
+   * - Rate switch
+     - switches within the limit; 25G low phase at the mux output 486.7 ps against
+       500 ps
+     - route 5, rate-switch bench
+   * - Four-state reset
+     - no control output unknown after reset, known from 2,512 ps
+     - route 5, reset bench
+   * - Scan
+     - 16 of 16 chains shift correctly
+     - route 5, scan-shift bench
+   * - Power, typical corner, ``workload25``
+     - 73.65 mW, of which 54.3 mW in the SRAMs (estimate), 7.67 mW in the clock network and
+       1.58 mW leakage
+     - signoff-3
+   * - Static IR drop from the M9 pins, typical corner
+     - VDD 9.52% (66.6 mV), VSS 8.67% (60.7 mV), limit 2.5% (estimate)
+     - signoff-3
