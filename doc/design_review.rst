@@ -277,3 +277,182 @@ necessary and the runs that cover the change.
        four-state reset check and the idle-power check (``make check-idle-power``)
      - bench, unit test and reset check passed. Idle power is 13.87% of full load on the
        final database of route 5, against 15%
+   * - CH-2
+     - On route 5 with the slow SDF the 25G low phase is 486.7 ps against 500 ps (DR-7).
+       The OR3x2 combining gate falls 15 ps slower than it rises, because only its falling
+       edge passes the rise of its internal NOR3 through three PMOS in series.
+     - Serious
+     - The combining gate is two NOR3x1 in series, the second with its other inputs tied
+       low, and the active side enters pin A of both, so each edge passes one slow
+       three-PMOS rise. The output stage keeps the name ``u_combine.u_cell``. The clock
+       tree stage makes the output stage SLVT and leaves the first LVT.
+     - Unit clock bench, rate-switch simulation on the RTL, four-state reset check, STA on
+       route 5 with the cells swapped in, and the findings CR-1 to CR-9 below
+     - passed on the RTL. On the layout open: the STA figures are estimates whose margin
+       depends on the unextracted net between the stages (CR-1), and the clock report
+       and the SDF run wait for the next full run
+   * - CH-3
+     - Sign-off's rtl check finds 20 ``ldpc_data`` registers different from the RTL, because
+       synthesis removes ``u_rewind.x_keep[0]``, a register loaded with 1 on every enabled
+       cycle and never reset.
+     - Serious
+     - The first sample group of the last word is passed straight through, and keep flops
+       remain for groups 1 to 4 only (``x_keep[4:1]``, names unchanged).
+     - Equivalence of the rewind before and after the change from reset, the bench and the
+       rtl check, see CR-10
+     - passed
+
+Review of the combining-gate and rewind changes
+-----------------------------------------------
+
+The two RTL changes of the closure work, the combining gate built of two NOR3 stages
+(CH-2) and the rewind's first keep group written as a constant (CH-3), were checked
+against the requirements, the architecture, the plan's Rate switch and Clock tree sections
+and the interface specification, by reading the RTL, the constraints and the clock tree
+stage, and by these runs on the change's commit: the unit clock bench (13 of 13 cases
+passed), the rate-switch simulation on the RTL (passed at all 10 offsets, 3.25
+``rx_clk12`` cycles at most, every phase 502.347 ps) with both bad inputs failing, and
+the four-state reset check on the RTL (passed in all three cases, outputs known from
+1,507 ps). The STA figures come from ``runs/mux-duty-structure.tcl`` on route 5's final
+database and SPEF, one corner a session, with the load on the net between the two NOR3
+set by its ``CAL_WIRE`` value, and for ``rx_clk12`` from the same script with
+``rx_clk12`` and ``func_12g5`` in place of ``rx_clk25`` and ``func_25g``. They are fall
+minus rise delay from the pin buffer's input to the mux output, in ps. The clock report
+measures from the pin, which at the slow corner moves them by -0.34 ps (``rx_clk25``) and
+-0.36 ps (``rx_clk12``). The figures are estimates on a layout built around the OR3x2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 28 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - CR-1
+     - The figures of 0.28, -0.09 and -0.16 ps were taken with no load on the net between
+       the stages, and with the side gates' extracted nets no longer reaching the first
+       NOR3 (six STA-1651 warnings). Each fF on that net adds about 2 ps at the slow
+       corner: 0.28, 0.89, 1.33, 2.41 and 4.14 ps at 0, 0.3, 0.5, 1 and 2 fF (0.55 ps
+       typical and -0.02 ps fast at 1 fF). The nets from the side gates to the combining
+       gate came out of route 5's extraction at 0.04, 0.21 and 0.40 fF, so the 2 ps is
+       held only while this net stays under about 0.8 fF at the slow corner.
+     - Serious
+     - The first NOR3 SLVT as well, as the architecture has every head cell: -0.76, -0.34,
+       -0.03 and 0.75 ps at the slow corner for 0, 0.3, 0.5 and 1 fF, -0.55 typical and
+       -0.65 fast at 0.3 fF, within 2 ps up to about 1.8 fF, and the rising edge 2.7 ps
+       earlier. This is a change of the clock tree stage, which now swaps only the output
+       stage. The two stages should abut in the head row.
+     - STA as above. The clock report and the rate-switch simulation with SDF on the next
+       full run give the figure with the net extracted.
+     - open
+   * - CR-2
+     - The clock report holds the distortion within 2 ps in ``func_12g5`` too, and
+       ``rx_clk12`` enters pin B of the first NOR3. At the slow corner it gives 1.51 ps
+       with no load between the stages, 2.16 ps at 0.3 fF and 3.71 ps at 1 fF (1.15, 1.80
+       and 3.35 ps from the pin). The change measured only ``rx_clk25``.
+     - Minor
+     - With the first NOR3 SLVT (CR-1) it is 0.31 ps at 0.3 fF. The 12.5G phases keep
+       about 500 ps of margin, so only the report's item is at stake.
+     - STA as above, slow corner; typical 0.35 ps and fast -0.44 ps at 0 fF
+     - open
+   * - CR-3
+     - The stages are not equally loaded. The first drives one NOR3x1 input (1.31 fF at
+       SS), the second the trunk driver (2.35 fF) and 0.13 fF of wire. The rise and fall
+       cancel by the split of threshold voltages between the stages, tuned to these loads,
+       not by the structure alone, and the rebuilt clock tree may give the output stage
+       another load.
+     - Minor
+     - Measure again once the trunk is rebuilt. Not measured here for other trunk loads.
+     - Clock report on the next full run
+     - open
+   * - CR-4
+     - The rising edge reaches the mux output 21.5 ps later at the slow corner, 15.1 ps
+       typical and 11.7 ps fast (reproduced: 79.21 ps from the pin against 57.8 ps with
+       the OR3x2). On route 5's tree that takes the insertion from 423.5 to about 445 ps
+       at the slow corner and from 338.1 to about 353 ps at the typical corner, a new miss
+       of the 350 ps target there.
+     - Serious
+     - The rebuilt tree must absorb it within the head's budget of 130 ps. An SLVT first
+       stage gives back 2.7 ps at the slow corner.
+     - Clock report (``make clock-report``) on the next full run
+     - open, with DR-6
+   * - CR-5
+     - The clock tree stage takes the mux's sides from the inputs of the cell that drives
+       ``core_clk``. Those are now the first NOR3 and two tie cells, so the ``scan_clk``
+       side gate no longer joins the head: it is neither placed beside the pins nor made
+       SLVT, and its synchronizer flop gets no clock net of its own (it had
+       ``clock_mux_sync_net_2`` on route 5). The tie cells join the head row instead. The
+       flow's result changes, although its scripts do not.
+     - Minor
+     - The head takes the sides from the inputs of both NOR3.
+     - Reading of the clock tree stage against route 5's head report; not run
+     - open
+   * - CR-6
+     - Tie cells on the output NOR3's inputs B and C, on the clock path. Tied low, the two
+       PMOS stay on and the two NMOS off, so the stage is an inverter with the slow rise
+       that the structure needs. Synthesis gives every constant pin a tie cell of its own,
+       and route 5 already has one on each side gate's SE pin (``_88164_`` and
+       ``_88165_``), where sign-off's structure check found nothing and its electrical
+       check no tie-net slew miss. Tying B and C to the stage's own input instead would
+       triple the first stage's load, which CR-1 shows to be the sensitive one.
+     - Minor
+     - None needed
+     - Route 5's netlist and sign-off run 3
+     - passed
+   * - CR-7
+     - A switch in which one side's gated clock falls while the other's rises would pulse
+       the first NOR3's output. The side gates keep their latches, so each enable,
+       including the asynchronous clear of the ``rx_clk12`` side and ``scan_mode``, reaches
+       the combining gate only while its clock is low, and break-before-make keeps at
+       least half an ``rx_clk25`` period between one side's last fall and the other's first
+       rise, against about 20 ps through each stage. The output stage has one switching
+       input, so it has no hazard of its own.
+     - Serious
+     - None needed
+     - Unit clock bench, rate-switch simulation on the RTL and its bad input without
+       break-before-make
+     - passed
+   * - CR-8
+     - ``scan_clk`` and reset. ``scan_clk`` enters pin C and passes both stages with the
+       rate gates closed by ``scan_mode``. From an unknown state the stages only pass what
+       the side gates give, and the reset path of the ``rx_clk12`` side is unchanged.
+     - Serious
+     - None needed
+     - Unit clock bench (``scan`` and both ``reset`` cases), four-state reset check
+     - passed
+   * - CR-9
+     - Names that the constraints, the flow and the checks use. The output stage keeps
+       ``u_clocks.u_mux.u_combine.u_cell``, so ``core_clk`` on its ``Y`` pin, the rate-switch
+       probe and the clock report's mux output (the driver of ``core_clk``) stay valid. The
+       netlist walk of the SDF run passes through the first NOR3 to all three clock pins.
+     - Serious
+     - None needed
+     - Reading of the constraints and scripts, rate-switch simulation on the RTL
+     - passed
+   * - CR-10
+     - The rewind without ``x_keep[0]`` must give the same ``ldpc_data`` as before. The old
+       flop was loaded with 1 whenever ``x_valid`` was set and never cleared, so whenever
+       ``ldpc_valid`` could follow, group 0 was kept. Every last sample ends a group of
+       five (17,280 samples a codeword), so group 0 is always kept, as the interface
+       specification asks. No reset changed, and ``x_keep[4:1]`` keep their names.
+     - Serious
+     - None needed
+     - Yosys SAT on the old and new rewind: 12 cycles from reset and a k-induction proved
+       at length 4 on every output, and a copy that zeroes group 0 fails
+       (``runs/rewind-keep-equiv.sh``)
+     - passed
+
+Not checked here: a flow run from synthesis to routing with the new combining gate (tie
+cells, head placement and extraction of the net between the stages), the rate-switch
+simulation with SDF, the clock report and sign-off's structure, electrical, clocks and rtl
+checks on a layout that has the change, and the effect of other trunk-driver loads on the
+output stage. The change's own SDF estimate on the swapped route-5 database (25G low phase
+502.496 ps at the slow corner) and its STA figure (0.28 ps) differ in sign, which puts
+their uncertainty at about 0.4 ps. The verdict: the rewind change passes. The combining
+gate is sound in function and meets the duty-cycle budget only with little load between
+its stages; it should go into the next full run with the first stage SLVT (CR-1), the
+head fix of CR-5 and the insertion cost of CR-4 counted in the tree's budget, and DR-7
+stays open until that run's clock report and SDF simulation pass.
