@@ -30,11 +30,12 @@ timing_reports = for corner in $(REPORT_CORNERS); do \
 	    flow/timing_report.tcl > /dev/null || exit 1; \
 	done
 
-# Clock tree, then repair with propagated clocks
+# Clock tree, scan chains in leaf order, then repair with propagated clocks
 # The repair runs in a session of its own, because the constraints can be
 # read only once in a session once input delays have reference pins.
 CTS_DIR   := $(BUILD_DIR)/cts
-CTS_HASH   = $(shell { echo '$(BACKEND_VARS)'; cat $(PLACE_DIR)/$(DESIGN_NAME).odb $(BACKEND_FILES) flow/cts.tcl flow/cts_repair.tcl; } | sha256sum | cut -d' ' -f1)
+CTS_VARS   = $(call stage_settings,SCAN_CHAINS SCAN_IN SCAN_OUT SCAN_SYNC_FIRST)
+CTS_HASH   = $(shell { echo '$(BACKEND_VARS) $(CTS_VARS)'; cat $(PLACE_DIR)/$(DESIGN_NAME).odb $(BACKEND_FILES) flow/cts.tcl flow/scan_reorder.tcl flow/cts_repair.tcl; } | sha256sum | cut -d' ' -f1)
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/$(DESIGN_NAME).odb FORCE
 	@mkdir -p $(@D)
@@ -42,7 +43,8 @@ $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/$(DESIGN_NAME).odb FORCE
 
 $(CTS_DIR)/$(DESIGN_NAME).odb: $(CTS_DIR)/inputs.sha256
 	$(OPENROAD_RUN) -log $(CTS_DIR)/tree.log flow/cts.tcl
-	REPAIR_INPUT=$(DESIGN_NAME).tree REPAIR_HOLD_ONLY=0 STAGE_SCENES="$(REPAIR_SCENES)" \
+	$(OPENROAD_RUN) -log $(CTS_DIR)/scan_reorder.log flow/scan_reorder.tcl
+	REPAIR_INPUT=$(DESIGN_NAME).scan REPAIR_HOLD_ONLY=0 STAGE_SCENES="$(REPAIR_SCENES)" \
 	  $(OPENROAD_RUN) -log $(CTS_DIR)/repair_setup.log flow/cts_repair.tcl
 	REPAIR_INPUT=$(DESIGN_NAME) REPAIR_HOLD_ONLY=1 STAGE_SCENES="$(HOLD_SCENES)" \
 	  $(OPENROAD_RUN) -log $(CTS_DIR)/repair_hold.log flow/cts_repair.tcl

@@ -1,4 +1,5 @@
 # Scan chain stitching by placement, sourced after global placement
+# The clock tree stage cuts the chains again by clock leaf (scan_reorder.tcl).
 
 set stitch_block [ord::get_db_block]
 set stitch_chains $::env(SCAN_CHAINS)

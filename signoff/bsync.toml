@@ -35,9 +35,17 @@ workload = "test=workload25"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after synthesis and the chains are stitched after global placement"
+reason = "scan flops are swapped in after synthesis, and the chains are stitched after global placement and reordered by clock leaf after the clock tree"
 
 # Structure
+# The clock tree stage puts a lockup latch where a chain crosses between
+# clock leaves whose skew exceeds the shift hold margin. If a tree leaves no
+# such crossing, no latch is placed and this entry goes.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, transparent while the launching flop's clock is low, which move a chain's launch across skewed clock leaves to the falling edge"
+
 [[allow]]
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]

@@ -4,13 +4,17 @@
 # NETLIST and SDF point the simulations at a netlist, ODB and SPEF the layout checks at a
 # database. With ODB alone, the simulations take a netlist written from it, and the
 # rate-switch run an SDF per corner written from it with SPEF. SDF may list several files.
+# CHAINS names the chain order that scan shift compares with: by default the stitch's for
+# a placed database, and the clock tree stage's, which reorders the chains, for any later one.
 NETLIST ?=
 ODB     ?=
 SPEF    ?=
 SDF     ?=
+CHAINS  ?=
 CHECKS_DIR     := build/checks
 CHECK_ODB       = $(or $(ODB),$(BUILD_DIR)/place/$(DESIGN_NAME).odb)
-CHECK_CHAINS    = $(BUILD_DIR)/scan/chains.txt
+CHECK_CHAINS    = $(or $(CHAINS),$(strip $(if $(filter %/gpl/$(DESIGN_NAME).odb %/place/$(DESIGN_NAME).odb,$(CHECK_ODB)),\
+                    $(BUILD_DIR)/scan/chains.txt,$(BUILD_DIR)/cts/chains.txt)))
 OPENROAD_CHECK  = $(OPENROAD) -no_init -no_splash -threads $(OPENROAD_THREADS) -exit
 
 ifneq ($(ODB),)

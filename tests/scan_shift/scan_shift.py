@@ -14,6 +14,7 @@ import netlist  # noqa: E402
 LEF_DIR = Path("/opt/orfs/flow/platforms/asap7/lef")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INV|CKINVDC)\w*_ASAP7_75t_\w+$")
+LOCKUP = re.compile(r"^DLLx\w+_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDF([HL])x\w+_ASAP7_75t_\w+$")
 SCAN_OUT = re.compile(r"scan_out\[\d+\]")
 
@@ -61,7 +62,7 @@ class Tracer:
             self.sinks.setdefault(source, []).append((None, target))
 
     def reach(self, net):
-        """Scan inputs and output ports that a net reaches through buffers and inverters."""
+        """Scan inputs and output ports that a net reaches through buffers, inverters and lockup latches."""
         found = []
         pending = [(net, 0, [])]
         seen = set()
@@ -85,6 +86,10 @@ class Tracer:
                     if isinstance(output, str):
                         pending.append((output, inversions + bool(INVERTER.match(cell)),
                                         cells + [name]))
+                elif pin == "D" and LOCKUP.match(cell):
+                    output = pins.get("Q")
+                    if isinstance(output, str):
+                        pending.append((output, inversions, cells + [name]))
         return found
 
     def functional_successor(self, flop):
@@ -130,6 +135,7 @@ def trace(args):
         flops = []
         inversions = 0
         gates = 0
+        lockups = 0
         end = None
         net = f"scan_in[{chain}]"
         while True:
@@ -144,7 +150,9 @@ def trace(args):
                 break
             kind, name, inverted, cells = targets[0]
             inversions += inverted
-            gates += len(cells)
+            latches = sum(1 for cell in cells if LOCKUP.match(design.instances[cell][0]))
+            lockups += latches
+            gates += len(cells) - latches
             if kind == "port":
                 end = name
                 if name != f"scan_out[{chain}]":
@@ -188,7 +196,7 @@ def trace(args):
         while sample + SAMPLE < time:
             sample += 1
         chains.append({"chain": chain, "flops": flops, "falling": edges.count("L"),
-                       "inversions": inversions, "buffers": gates, "end": end,
+                       "inversions": inversions, "buffers": gates, "lockups": lockups, "end": end,
                        "latency": sample + 1, "complete": end == f"scan_out[{chain}]"})
 
     scan_flops = sorted(n for n, (cell, _) in design.instances.items() if SCAN_FLOP.match(cell))
@@ -218,7 +226,7 @@ def trace(args):
     for entry in chains:
         polarity = "inverting" if entry["inversions"] % 2 else "non-inverting"
         print(f"chain {entry['chain']:2d}: {len(entry['flops']):4d} flops ({entry['falling']} falling-edge), "
-              f"{entry['buffers']} buffers, {entry['inversions']} inversions ({polarity}), "
+              f"{entry['buffers']} buffers, {entry['lockups']} lockup latches, {entry['inversions']} inversions ({polarity}), "
               f"latency {entry['latency']} cycles, ends at {entry['end']}")
     print(f"scan_shift: {len(on_chain)} of {len(scan_flops)} scan flops on {chain_count} chains, "
           f"{synchronizers} synchronizer first stages followed by their second stage")
