@@ -84,8 +84,22 @@ proc port {name} {
 
 # Chains as stitched
 # Each chain is traced from its scan_in pin (or the pin's buffer) through SI
-# and QN. Its exit is the pin on the last flop's QN net that leads to
-# scan_out: the port itself or the input of the first buffer toward it.
+# and QN. Its exit is the port, or the input of the first buffer that serves
+# the port alone: placement's repair may have buffered the last flop's QN
+# net, and a buffer that also drives functional loads stays where it is.
+proc exit_pin {port} {
+  set pin $port
+  set net [$port getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]] ||
+        [llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
+      return $pin
+    }
+    set pin [[$driver getInst] findITerm A]
+    set net [$pin getNet]
+  }
+}
 set chain_count $::env(SCAN_CHAINS)
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -126,17 +140,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {!$done} {
     error "scan reorder: chain $chain does not reach [plain [$out_port getName]] after [llength $flops] flops"
   }
-  set exit ""
-  if {[$out_port getNet] eq $net} {
-    set exit $out_port
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]] &&
-        $out_port in [loads [[[$iterm getInst] getFirstOutput] getNet]]} {
-      set exit $iterm
-    }
-  }
-  dict set exits $chain $exit
+  dict set exits $chain [exit_pin $out_port]
   lappend old_chains $flops
   incr chained [llength $flops]
 }
