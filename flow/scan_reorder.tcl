@@ -100,6 +100,7 @@ proc exit_pin {port} {
     set net [$pin getNet]
   }
 }
+
 set chain_count $::env(SCAN_CHAINS)
 set scan_flops 0
 foreach inst [$block getInsts] {
