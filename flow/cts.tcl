@@ -31,14 +31,6 @@ proc master {name} {
   return $found
 }
 
-proc driver_of {net_name} {
-  set net [$::block findNet $net_name]
-  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
-    error "cts: no driven net $net_name"
-  }
-  return [[$net getFirstOutput] getInst]
-}
-
 proc center {inst} {
   set box [$inst getBBox]
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
@@ -101,13 +93,30 @@ while {[llength $pending]} {
     }
   }
 }
-set combine [driver_of core_clk]
-foreach iterm [$combine getITerms] {
-  if {[$iterm isInputSignal]} {
-    set side [[[$iterm getNet] getFirstOutput] getInst]
-    if {$side ni $head} {
-      lappend head $side
-    }
+# The mux output is the pin on which the constraints create core_clk, and
+# every cell between it and the pin buffers joins the head, whatever the
+# cells of the mux are. A net that fans out wider than the mux's own (the
+# scan_mode pin's buffer) ends the trace.
+set core_clk_pin [$block findITerm [get_full_name [get_property [get_clocks core_clk] sources]]]
+set combine [$core_clk_pin getInst]
+set core_clk_net [$core_clk_pin getNet]
+set mux_cells {}
+set pending [list [list $combine 0]]
+while {[llength $pending]} {
+  lassign [lindex $pending 0] inst depth
+  set pending [lrange $pending 1 end]
+  if {$inst in $mux_cells} continue
+  lappend mux_cells $inst
+  if {$inst ni $head} {
+    lappend head $inst
+  }
+  if {[string match clock_pin_buffer_* [$inst getName]] || $depth >= 4} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getFirstOutput] eq "NULL"} continue
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    if {([[$driver getMaster] isSequential] && ![string match ICG* [[$driver getMaster] getName]]) ||
+        [string match TIE* [[$driver getMaster] getName]] || [llength [[$iterm getNet] getITerms]] > 5} continue
+    lappend pending [list $driver [expr {$depth + 1}]]
   }
 }
 
@@ -138,15 +147,19 @@ proc fanin_cells {iterm depth} {
 set sync_flops {}
 set sync_gates {}
 set cone_gates {}
-foreach side $head {
-  if {![string match ICG* [[$side getMaster] getName]]} continue
-  foreach inst [fanin_cells [$side findITerm ENA] 3] {
-    if {[[$inst getMaster] isSequential]} {
-      if {$inst ni $sync_flops} {
-        lappend sync_flops $inst
+foreach side $mux_cells {
+  if {[string match clock_pin_buffer_* [$side getName]]} continue
+  foreach input [$side getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL" ||
+        [[[$input getNet] getFirstOutput] getInst] in $mux_cells} continue
+    foreach inst [fanin_cells $input 3] {
+      if {[[$inst getMaster] isSequential]} {
+        if {$inst ni $sync_flops} {
+          lappend sync_flops $inst
+        }
+      } elseif {$inst ni $sync_gates && $inst ni $head} {
+        lappend cone_gates $inst
       }
-    } elseif {$inst ni $sync_gates && $inst ni $head} {
-      lappend cone_gates $inst
     }
   }
 }
@@ -207,7 +220,8 @@ set offset 0.0
 set head_report {}
 foreach inst $head {
   set name [[$inst getMaster] getName]
-  if {[string match ICG* $name] || $inst eq $combine} {
+  if {$inst in $mux_cells && ([string match ICG* $name] || ![[$inst getMaster] isSequential]) &&
+      ![string match *_SL $name]} {
     $inst swapMaster [master [regsub {_ASAP7_75t_[A-Z]+$} $name {}]_ASAP7_75t_SL]
   }
   $inst setLocation [dbu [expr {$head_x + $offset}]] [dbu $head_y]
@@ -220,7 +234,6 @@ foreach inst $head {
 # The root gates and the ungated branch's tap stand in one row at the centre
 # of their registers, and take SLVT cells strong enough to drive their trees.
 set root_gate_cell ICGx4_ASAP7_75t_SL
-set core_clk_net [$block findNet core_clk]
 set root_gates {}
 foreach iterm [$core_clk_net getITerms] {
   set inst [$iterm getInst]
@@ -318,12 +331,49 @@ foreach inst [concat $head $row] {
   $inst setPlacementStatus FIRM
 }
 
+# Head drivers
+# The test muxes of the rate-side registers are logic cells of the smallest
+# size, and one of them drove its tree's first buffer 60 um away with 240 ps
+# of slew. Each head cell outside the mux that drives a register's clock net
+# gets a buffer beside it, which the builder takes as its tree's root.
+set head_drivers {}
+foreach inst $head {
+  set output [$inst getFirstOutput]
+  if {$inst in $mux_cells || [regexp {^(BUF|INV)} [[$inst getMaster] getName]] ||
+      [[$inst getMaster] isSequential] || $output eq "NULL" || [$output getNet] eq "NULL" ||
+      ![drives_registers [$output getNet]]} continue
+  set net [$output getNet]
+  set buffer [odb::dbInst_create $block [master BUFx12f_ASAP7_75t_SL] clock_head_driver_[llength $head_drivers]]
+  set tree_net [odb::dbNet_create $block clock_head_net_[llength $head_drivers]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $tree_net
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $tree_net
+  set box [$inst getBBox]
+  $buffer setLocation [$box xMax] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  lappend head_drivers $buffer
+}
+detailed_placement
+foreach inst $head_drivers {
+  $inst setPlacementStatus FIRM
+}
+
 # Tree
 # The builder gets every net that reaches a register clock pin. Left to find
 # the nets itself from the clocks, it balances the rate-clock pins' nets
 # against everything behind the mux, and strings delay buffers ahead of the
 # side gates. The platform's clock wire estimate (51 ohm/um) is far above the
 # upper layers that the trunks are routed on, and would size the tree for it.
+# With the macros as obstructions, the builder moved the branch points of
+# the input branch's tree off the banks, and its nets at the third and
+# fourth levels grew to 165 and 110 um. Without, the buffers are legalized
+# into the channels beside the banks: 11 ps less insertion and 11 ps less
+# skew at the slow corner on placement 4.
 set tree_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [drives_registers $net]} {
@@ -339,7 +389,8 @@ clock_tree_synthesis \
   -sink_clustering_size 30 \
   -sink_clustering_max_diameter 40 \
   -distance_between_buffers 40 \
-  -apply_ndr none
+  -apply_ndr none \
+  -no_obstruction_aware
 estimate_parasitics -placement
 sta::set_cmd_scene [sta::find_scene [lindex $scenes 0]]
 set_propagated_clock [all_clocks]
@@ -381,6 +432,104 @@ foreach flop $sync_flops {
   $driver setPlacementStatus PLACED
   lappend sync_report "[$flop getName] on [$own_net getName] from [$net getName] ($cell)"
   incr sync_index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Head sinks' slew
+# A leaf of the synchronizers' trees may join sinks across the die: one left
+# 75 ps at a reset flop's clock pin against the limit of 60 ps. A register
+# of the head's trees whose clock slew here is over 45 ps, which leaves room
+# for routing, gets a buffer of its own beside it.
+set head_nets {}
+set pending {}
+foreach port {rx_clk25 rx_clk12 scan_clk} {
+  lappend pending [$block findNet clock_pin_net_$port]
+}
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {$net in $head_nets} continue
+  lappend head_nets $net
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || $load in $mux_cells || [[$load getMaster] isSequential] ||
+        ($load ni $head && ![regexp {^(BUF|INV)} [[$load getMaster] getName]]) ||
+        [$load getFirstOutput] eq "NULL" || [[$load getFirstOutput] getNet] eq "NULL"} continue
+    lappend pending [[$load getFirstOutput] getNet]
+  }
+}
+sta::worst_slack_cmd max
+set sink_buffers 0
+foreach net $head_nets {
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || ![[$load getMaster] isSequential] ||
+        [[$iterm getMTerm] getSigType] ne "CLOCK" ||
+        [get_property [get_pins [$iterm getName]] slew_max] <= 45.0} continue
+    set buffer [odb::dbInst_create $block [master BUFx4_ASAP7_75t_SL] clock_head_sink_$sink_buffers]
+    set own_net [odb::dbNet_create $block clock_head_sink_net_$sink_buffers]
+    $iterm disconnect
+    $iterm connect $own_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $own_net
+    lassign [center $load] x y
+    $buffer setLocation [dbu $x] [dbu [expr {$y - 0.27}]]
+    $buffer setPlacementStatus PLACED
+    lappend sync_report "[$load getName] on [$own_net getName] from [$net getName] (BUFx4_ASAP7_75t_SL)"
+    incr sink_buffers
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Leaf splits
+# A leaf of the builder may stretch along a bank channel: one of the input
+# branch drove 31 registers over 110 um with up to 82 ps of slew here, and
+# 71 ps at the typical corner after routing, against 60 ps. A leaf whose
+# registers see more than 50 ps gets a second buffer from the same net, and
+# each buffer takes the half of the registers on its side, at their centre.
+sta::worst_slack_cmd max
+set leaf_splits 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] ||
+      ![string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
+  set sinks {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+    lappend sinks [list $iterm {*}[center [$iterm getInst]]]
+    set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+  }
+  if {$worst <= 50.0 || [llength $sinks] < 4} continue
+  set leaf [$driver getInst]
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clock_leaf_split_$leaf_splits]
+  set half_net [odb::dbNet_create $block clock_leaf_split_net_$leaf_splits]
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $half_net
+  foreach {inst group} [list $leaf [lrange $sorted 0 [expr {$half - 1}]] $buffer [lrange $sorted $half end]] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $group {
+      lassign $sink iterm x y
+      if {$inst eq $buffer} {
+        $iterm disconnect
+        $iterm connect $half_net
+      }
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $inst setLocation [dbu [expr {$sum_x / [llength $group]}]] [dbu [expr {$sum_y / [llength $group]}]]
+    $inst setPlacementStatus PLACED
+  }
+  incr leaf_splits
 }
 detailed_placement
 estimate_parasitics -placement
@@ -511,7 +660,7 @@ create_ndr -name clock_trunk \
   -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.072}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set core_tree {}
-set pending [list [$block findNet core_clk]]
+set pending [list $core_clk_net]
 while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
@@ -628,8 +777,10 @@ estimate_parasitics -placement
 
 # Branch balance
 # The builder balances no branch against another, so the early branches get
-# delay buffers ahead of their root pin until their mean arrival is within a
-# few picoseconds of the latest branch's.
+# delay buffers ahead of their root pin until their mean arrival is within
+# half a buffer's delay of the latest branch's. The target stays that of the
+# first round: raised each round to the new latest mean, it ratchets up by a
+# buffer's overshoot at every round.
 set delay_cell [master BUFx2_ASAP7_75t_SL]
 set branches [concat $root_gates [list $ungated_tap]]
 set pads 0
@@ -639,7 +790,10 @@ for {set round 0} {$round < 4} {incr round} {
   foreach inst $branches {
     dict set means $inst [branch_mean $inst]
   }
-  set target [tcl::mathfunc::max {*}[dict values $means]]
+  if {!$round} {
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+    set first_spread [expr {$target - [tcl::mathfunc::min {*}[dict values $means]]}]
+  }
   set changed 0
   dict for {inst mean} $means {
     set deficit [expr {$target - $mean}]
@@ -669,9 +823,54 @@ sta::worst_slack_cmd max
 foreach inst $branches {
   lappend balance_report [format "branch %s mean %.1f ps" [$inst getName] [branch_mean $inst]]
 }
-lappend balance_report "delay buffers $pads"
+lappend balance_report [format "delay buffers %d, target %.1f ps, spread before %.1f ps" $pads $target $first_spread]
+
+# SRAM clock lead
+# A buffer moved one level up clocks its SRAM a whole level, about 40 ps,
+# before the channel registers, and the SRAMs were the earliest sinks of the
+# skew. Delay buffers ahead of the SRAM's buffer take up the lead, down to a
+# few picoseconds, and never past the registers' mean arrival.
+proc channel_mean {sram} {
+  set sum 0.0
+  set count 0
+  foreach register [channel_registers $sram] {
+    set time [late_arrival [get_pins "[$register getName]/[[[clock_pin $register] getMTerm] getName]"]]
+    if {$time ne ""} {
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+sta::worst_slack_cmd max
+set sram_pads 0
+dict for {sram buffer} $sram_buffers {
+  set mean [channel_mean $sram]
+  set time [late_arrival [get_pins "[$sram getName]/clk"]]
+  if {$mean eq "" || $time eq ""} continue
+  set steps [expr {int(($mean - $time - 4.0) / 22.0)}]
+  for {set step 0} {$step < $steps} {incr step} {
+    set pin [$buffer findITerm A]
+    set upstream [$pin getNet]
+    set pad [odb::dbInst_create $block $delay_cell clock_pad_$pads]
+    set net [odb::dbNet_create $block clock_pad_net_$pads]
+    $pin disconnect
+    $pin connect $net
+    [$pad findITerm A] connect $upstream
+    [$pad findITerm Y] connect $net
+    set box [$buffer getBBox]
+    $pad setLocation [$box xMin] [$box yMin]
+    $pad setPlacementStatus PLACED
+    incr pads
+    incr sram_pads
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+lappend balance_report "SRAM delay buffers $sram_pads"
 
 # SRAM clock lead over the registers that drive its inputs
+sta::worst_slack_cmd max
 set sram_report {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -715,7 +914,7 @@ foreach port {mac_clk ldpc_clk} {
 # The gates stay free: hold repair may need a buffer at an enable pin, and
 # it stops on a pin of a held cell.
 set held_nets 0
-set pending [list [$block findNet core_clk]]
+set pending [list $core_clk_net]
 set tree_held {}
 while {[llength $pending]} {
   set net [lindex $pending 0]
@@ -734,6 +933,14 @@ while {[llength $pending]} {
 }
 for {set index 0} {$index < $sync_index} {incr index} {
   lappend tree_held [$block findNet clock_mux_sync_net_$index]
+}
+foreach net $head_nets {
+  if {$net ni $tree_held} {
+    lappend tree_held $net
+  }
+}
+for {set index 0} {$index < $sink_buffers} {incr index} {
+  lappend tree_held [$block findNet clock_head_sink_net_$index]
 }
 foreach net $tree_held {
   $net setDoNotTouch 1
@@ -766,6 +973,7 @@ puts $report [format "runtime %d s" [expr {[clock seconds] - $start}]]
 puts $report "core_clk tree: $buffers buffers, $trunk_nets nets on the trunk rule"
 puts $report "nets held as built: $held_nets"
 puts $report "SRAM clock buffers moved one level up: $sram_moves"
+puts $report "leaf buffers split: $leaf_splits"
 foreach line [concat $head_report $sync_report $balance_report $sram_report $forward_report] {
   puts $report $line
 }
