@@ -230,6 +230,11 @@ foreach inst $head {
   lappend head_report "[$inst getName] [[$inst getMaster] getName]"
 }
 
+# Far inputs of the head
+set head_cells $head
+source [file dirname [info script]]/clock_side_nets.tcl
+lappend head_report {*}$head_input_report
+
 # Root gates
 # The root gates and the ungated branch's tap stand in one row at the centre
 # of their registers, and take SLVT cells strong enough to drive their trees.

@@ -19,6 +19,23 @@ set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.15
 
+# Overflow, from the final congestion table of the last routing pass
+proc overflow {file} {
+  set report [open $file]
+  set text [read $report]
+  close $report
+  set total ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*Total\s.*\s(\d+)\s*$} $line -> value]} {
+      set total $value
+    }
+  }
+  if {$total eq ""} {
+    error "grt: no congestion table in $file"
+  }
+  return $total
+}
+
 # Route
 # global_route stops on overflow that it cannot resolve, so a checkpoint
 # from here on has none.
@@ -41,7 +58,19 @@ repair_timing -setup -hold \
 detailed_placement
 check_placement
 tee -quiet -file $out/global_route_repair.txt \
-  [list global_route -end_incremental -verbose -congestion_report_file $out/congestion_repair.rpt]
+  [list global_route -end_incremental -allow_congestion -congestion_iterations 100 -verbose \
+    -congestion_report_file $out/congestion_repair.rpt]
+set last_pass $out/global_route_repair.txt
+
+# The incremental pass routes the repaired nets around the others' routes, and
+# with the clock tree's channel buffers it left 3 or 4 overflows on M2 where a
+# full pass had none. A full pass then routes the repaired design again.
+if {[overflow $last_pass]} {
+  tee -quiet -file $out/global_route_full.txt \
+    [list global_route -allow_congestion -congestion_iterations 100 -verbose \
+      -congestion_report_file $out/congestion_full.rpt]
+  set last_pass $out/global_route_full.txt
+}
 estimate_parasitics -global_routing
 
 # Antennas
@@ -53,24 +82,8 @@ if {$antenna_nets} {
   set antenna_nets [check_antennas -report_file $out/antenna.rpt]
 }
 
-# Overflow, from the final congestion table of the last routing pass
-proc overflow {file} {
-  set report [open $file]
-  set text [read $report]
-  close $report
-  set total ""
-  foreach line [split $text \n] {
-    if {[regexp {^\s*Total\s.*\s(\d+)\s*$} $line -> value]} {
-      set total $value
-    }
-  }
-  if {$total eq ""} {
-    error "grt: no congestion table in $file"
-  }
-  return $total
-}
 set overflow_first [overflow $out/global_route.txt]
-set overflow_final [overflow $out/global_route_repair.txt]
+set overflow_final [overflow $last_pass]
 
 stage_report $out/grt.txt $start [list \
   "scenes $scenes" \
