@@ -2,7 +2,7 @@
 # Each stage restarts from the checkpoint of the stage before it and reruns
 # when the hash of its inputs changes, like the stages before it.
 
-.PHONY: cts grt route eco final clock-report handoff signoff signoff-inputs signoff-command signoff-clock-report
+.PHONY: cts grt route eco final clock-report handoff signoff signoff-inputs signoff-command signoff-clock-report signoff-handoff
 
 # A stage's hash takes these settings by value and the scripts by content,
 # so a change elsewhere in the makefiles reruns nothing.
@@ -175,6 +175,7 @@ handoff: $(FINAL_DIR)/$(DESIGN_NAME).odb
 	  $(call handoff_view,HANDOFF_VIEW=model HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner,$$mode.$$corner); \
 	done; done
 	cp $(FINAL_DIR)/$(DESIGN_NAME).spef $(FINAL_DIR)/$(DESIGN_NAME).gds $(HANDOFF_DIR)/
+	cp $(CTS_DIR)/chains.txt $(HANDOFF_DIR)/$(DESIGN_NAME).chains.txt
 	@status=0; \
 	for mode in $(HANDOFF_MODELS); do for corner in $(HANDOFF_CORNERS); do \
 	  $(call handoff_check,HANDOFF_CHECK=abstract HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
@@ -195,20 +196,24 @@ handoff: $(FINAL_DIR)/$(DESIGN_NAME).odb
 # fails if any part failed.
 SIGNOFF_DIR   := build/signoff
 FINAL_CHECKS  := check-xreset check-rate-switch check-scan-shift check-vt-share check-idle-power
-SIGNOFF_PARTS := command clock-report $(FINAL_CHECKS)
+SIGNOFF_PARTS := command clock-report handoff $(FINAL_CHECKS)
 FINAL_INPUTS  := ODB=$(FINAL_DIR)/$(DESIGN_NAME).odb SPEF=$(FINAL_DIR)/$(DESIGN_NAME).spef
 
 # The netlist and SDF that the simulations share, written once
-signoff-inputs: handoff
+signoff-inputs: final
 	@mkdir -p $(SIGNOFF_DIR)
 	$(MAKE) $(FINAL_INPUTS) build/checks/netlist/$(DESIGN_NAME).v build/checks/netlist/slow.sdf build/checks/netlist/fast.sdf
 
-signoff-command: handoff
+signoff-command: final
 	@mkdir -p $(SIGNOFF_DIR)
 	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_DIR)/command > $(SIGNOFF_DIR)/command.log 2>&1; \
 	  echo $$? > $(SIGNOFF_DIR)/command.rc
 
-signoff-clock-report: handoff
+signoff-handoff: final
+	@mkdir -p $(SIGNOFF_DIR)
+	$(MAKE) handoff > $(SIGNOFF_DIR)/handoff.log 2>&1; echo $$? > $(SIGNOFF_DIR)/handoff.rc
+
+signoff-clock-report: final
 	@mkdir -p $(SIGNOFF_DIR)
 	$(MAKE) clock-report > $(SIGNOFF_DIR)/clock-report.log 2>&1; echo $$? > $(SIGNOFF_DIR)/clock-report.rc
 
