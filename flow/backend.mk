@@ -79,21 +79,27 @@ $(ROUTE_DIR)/$(DESIGN_NAME).odb: $(ROUTE_DIR)/inputs.sha256
 
 route: $(ROUTE_DIR)/$(DESIGN_NAME).odb
 
-# Timing ECO on the routed database: setup at the slow corner, then hold at
-# the fast one, each in a session of its own with extracted parasitics
+# Timing ECO on the routed database
+# Rounds of repair, setup and hold in the repair scenes and hold in the hold
+# scenes, each routing again only the nets it changed, until every mode meets
+# timing at each corner that sign-off times. A round that leaves as many
+# violating endpoints as the one before stops the stage.
+export ECO_ROUNDS          := 3
+export ECO_CORNERS         := slow typical fast
+export ECO_SETUP_MARGIN_PS := $(REPAIR_SETUP_MARGIN_PS)
+export ECO_HOLD_MARGIN_PS  := $(REPAIR_HOLD_MARGIN_PS)
 ECO_DIR   := $(BUILD_DIR)/eco
-ECO_HASH   = $(shell { echo '$(BACKEND_VARS) ROUTE_THREADS=$(ROUTE_THREADS)'; cat $(ROUTE_DIR)/$(DESIGN_NAME).odb $(BACKEND_FILES) flow/eco.tcl; } | sha256sum | cut -d' ' -f1)
-ECO_RUN    = $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+ECO_FILES := flow/eco.tcl flow/eco_repair.tcl flow/eco_timing.tcl
+ECO_HASH   = $(shell { echo '$(BACKEND_VARS) ROUTE_THREADS=$(ROUTE_THREADS) $(call stage_settings,ECO_ROUNDS ECO_CORNERS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS)'; \
+               cat $(ROUTE_DIR)/$(DESIGN_NAME).odb $(BACKEND_FILES) $(ECO_FILES); } | sha256sum | cut -d' ' -f1)
 
 $(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/$(DESIGN_NAME).odb FORCE
 	@mkdir -p $(@D)
 	@echo $(ECO_HASH) | cmp -s - $@ || echo $(ECO_HASH) > $@
 
 $(ECO_DIR)/$(DESIGN_NAME).odb: $(ECO_DIR)/inputs.sha256
-	ECO_INPUT=$(ROUTE_DIR)/$(DESIGN_NAME).odb ECO_OUTPUT=$(ECO_DIR)/$(DESIGN_NAME).setup.odb ECO_CHECK=setup \
-	  ECO_SCENE=func_25g:slow $(ECO_RUN) -log $(ECO_DIR)/eco_setup.log flow/eco.tcl
-	ECO_INPUT=$(ECO_DIR)/$(DESIGN_NAME).setup.odb ECO_OUTPUT=$(ECO_DIR)/$(DESIGN_NAME).odb ECO_CHECK=hold \
-	  ECO_SCENE="scan_shift:fast func_25g:fast" $(ECO_RUN) -log $(ECO_DIR)/eco_hold.log flow/eco.tcl
+	ECO_INPUT=$(ROUTE_DIR)/$(DESIGN_NAME).odb ECO_OUTPUT=$@ ECO_OPENROAD=$(OPENROAD) \
+	  $(OPENROAD) -no_init -no_splash -exit -log $(ECO_DIR)/eco.log flow/eco.tcl
 
 eco: $(ECO_DIR)/$(DESIGN_NAME).odb
 

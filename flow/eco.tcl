@@ -1,78 +1,78 @@
 # Timing ECO on the routed bsync (openroad flow/eco.tcl)
 #
-# ECO_INPUT is the database to start from, ECO_OUTPUT the one to write,
-# ECO_CHECK setup or hold and ECO_SCENE the mode:corner it is judged in. One
-# corner a session, so that a forwarded clock's latency is that corner's.
+# Rounds on the route stage's database. A round first times every mode at
+# each corner of ECO_CORNERS with extracted parasitics, one corner a session
+# (flow/eco_timing.tcl), and the stage ends when no endpoint has negative
+# slack. Otherwise it repairs setup and hold in REPAIR_SCENES, then hold in
+# HOLD_SCENES, each in a session of its own that routes again only the nets
+# it changed (flow/eco_repair.tcl). The stage stops with an error when a
+# round leaves as many violating endpoints as the one before, or when
+# ECO_ROUNDS repairs leave any.
 
-set top $::env(DESIGN_NAME)
 set out $::env(BUILD_DIR)/eco
 file mkdir $out
 set start [clock seconds]
-set check $::env(ECO_CHECK)
+set flow [file dirname [info script]]
 
-read_db $::env(ECO_INPUT)
-set block [ord::get_db_block]
-set ::env(STAGE_SCENES) $::env(ECO_SCENE)
-source [file dirname [info script]]/scenes.tcl
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_dont_use $::env(DONT_USE_CELLS)
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-
-proc slack {check} {
-  return [expr {$check eq "setup" ? [sta::worst_slack -max] : [sta::worst_slack -min]}]
-}
-set before [slack $check]
-set lines [list [format "%s %s WNS before %.1f ps" $::env(ECO_SCENE) $check $before]]
-
-# Repair and reroute only what changed
-# A database whose slack is met goes on unchanged: it is copied, not written
-# from this session, whose extraction has dropped the router's patches.
-set margin [expr {$check eq "setup" ? $::env(REPAIR_SETUP_MARGIN_PS) : $::env(REPAIR_HOLD_MARGIN_PS)}]
-if {$before < 0} {
-  if {$check eq "setup"} {
-    repair_timing -setup -setup_margin $margin -repair_tns 100
-  } else {
-    repair_timing -hold -hold_margin $margin
+proc session {log script settings} {
+  foreach {variable value} $settings {
+    set ::env($variable) $value
   }
-  detailed_placement
-  check_placement
+  exec {*}$::env(ECO_OPENROAD) -no_init -no_splash -threads $::env(ROUTE_THREADS) -exit -log $log $script \
+    > /dev/null 2>@ stderr
+}
 
-  # Routing again from scratch
-  # Incremental global routing on a database read from disk left broken
-  # guides on untouched nets, which the detailed router refused, so every
-  # wire goes and the design is routed again.
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
+set database $::env(ECO_INPUT)
+set spef $out/round0.spef
+file delete $spef
+set lines {}
+set previous ""
+for {set round 0} {1} {incr round} {
+
+  # Slack of every mode at each corner
+  set violations 0
+  foreach corner $::env(ECO_CORNERS) {
+    session $out/round$round.$corner.log $flow/eco_timing.tcl [list ECO_INPUT $database \
+      ECO_SPEF $spef ECO_CORNER $corner ECO_TIMING $out/round$round.$corner.txt]
+    set results [open $out/round$round.$corner.txt]
+    foreach {scene check worst total count} [read $results] {
+      lappend lines [format "round %d %s %s WNS %.1f ps TNS %.1f ps, %d endpoints below 0" \
+        $round $scene $check $worst $total $count]
+      incr violations $count
     }
+    close $results
   }
-  set_global_routing_layer_adjustment M2 0.45
-  set_global_routing_layer_adjustment M3 0.30
-  set_global_routing_layer_adjustment M4-M7 0.15
-  pin_access
-  global_route -congestion_iterations 100 -congestion_report_file $out/congestion.$check.rpt
-  set_thread_count $::env(ROUTE_THREADS)
-  detailed_route -output_drc $out/drc.$check.rpt -verbose 1
-  set drc_count 0
-  if {[file exists $out/drc.$check.rpt]} {
-    set drc_count [llength [regexp -all -inline -line {^\s*violation type} [read [open $out/drc.$check.rpt]]]]
+  lappend lines "round $round: $violations violating endpoints"
+  if {!$violations} break
+  if {$previous ne "" && $violations >= $previous} {
+    error "eco: not converging, round $round leaves $violations violating endpoints after $previous"
   }
+  if {$round == $::env(ECO_ROUNDS)} {
+    error "eco: $violations violating endpoints after $round rounds"
+  }
+  set previous $violations
 
-  # Database before extraction
-  # extract_parasitics rewrites every wire without the router's patches, so a
-  # database written after it breaks minimum area and corner spacing.
-  write_db $::env(ECO_OUTPUT)
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  lappend lines "$rerouted nets routed again"
-  lappend lines [format "%s %s WNS after %.1f ps" $::env(ECO_SCENE) $check [slack $check]]
-  lappend lines "DRC violations $drc_count"
-} else {
-  lappend lines "nothing to repair"
-  file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+  # Repair
+  set next $out/round[expr {$round + 1}]
+  session $next.setup.log $flow/eco_repair.tcl [list ECO_INPUT $database ECO_SPEF $spef \
+    ECO_OUTPUT $next.setup.odb ECO_SCENES $::env(REPAIR_SCENES) ECO_CHECKS "setup hold"]
+  session $next.hold.log $flow/eco_repair.tcl [list ECO_INPUT $next.setup.odb ECO_SPEF $next.setup.spef \
+    ECO_OUTPUT $next.odb ECO_SCENES $::env(HOLD_SCENES) ECO_CHECKS hold]
+  set database $next.odb
+  set spef $next.spef
 }
-stage_report $out/eco.$check.txt $start $lines
-if {[info exists drc_count] && $drc_count} {
-  error "eco: $drc_count DRC violations after rerouting"
+
+# Database and report
+file copy -force $database $::env(ECO_OUTPUT)
+set report [open $out/eco.txt w]
+puts $report [format "runtime %d s, %d repair rounds" [expr {[clock seconds] - $start}] $round]
+for {set repair 1} {$repair <= $round} {incr repair} {
+  foreach step {setup hold} {
+    set step_report [open $out/round$repair.$step.txt]
+    puts $report "round $repair $step repair:\n[string trim [read $step_report]]"
+    close $step_report
+  }
 }
+puts $report [join $lines \n]
+close $report
+puts [read [open $out/eco.txt]]

@@ -1,0 +1,47 @@
+# Slack of every mode at one corner on a database of the timing ECO (openroad flow/eco_timing.tcl)
+#
+# ECO_INPUT is the routed database, ECO_SPEF its parasitics (extracted and
+# written here when the file is missing), ECO_CORNER the corner and
+# ECO_TIMING the file of results: a line for each scene and check, giving
+# worst slack, total negative slack and the number of endpoints below zero.
+
+set out $::env(BUILD_DIR)/eco
+set corner $::env(ECO_CORNER)
+
+read_db $::env(ECO_INPUT)
+
+# scan_en held at its shift value, as in the modes that sign-off times
+set ::flow_scan_en_free 0
+set specs {}
+foreach mode $::env(SDC_MODES) {
+  lappend specs $mode:$corner
+}
+set ::env(STAGE_SCENES) $specs
+source [file dirname [info script]]/scenes.tcl
+
+# Parasitics, extracted by the first corner's session
+# extract_parasitics leaves the timer without parasitics until the SPEF is
+# read back.
+if {![file exists $::env(ECO_SPEF)]} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(ECO_SPEF)
+}
+read_spef $::env(ECO_SPEF)
+
+# Slack and violating endpoints of each scene
+set results [open $::env(ECO_TIMING) w]
+foreach scene $scenes {
+  foreach check {setup hold} min_max {max min} {
+    tee -quiet -variable endpoints [list report_checks -scenes $scene -path_delay $min_max \
+      -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -format end]
+    set violations [llength [regexp -all -inline -line {\(VIOLATED\)\s*$} $endpoints]]
+    puts $results [format "%s %s %.1f %.1f %d" $scene $check \
+      [sta::worst_slack -$min_max -scene $scene] [sta::total_negative_slack -$min_max -scene $scene] $violations]
+  }
+}
+close $results
+
+foreach scene $scenes {
+  report_checks -scenes $scene -path_delay min_max -group_path_count 5 -fields {slew capacitance} \
+    > [file rootname $::env(ECO_TIMING)].$scene.rpt
+}
