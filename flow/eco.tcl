@@ -57,9 +57,9 @@ for {set round 0} {1} {incr round} {
   session $next.setup.log $flow/eco_repair.tcl [list ECO_INPUT $database ECO_SPEF $spef \
     ECO_OUTPUT $next.setup.odb ECO_SCENES $::env(REPAIR_SCENES) ECO_CHECKS "setup hold"]
   session $next.hold.log $flow/eco_repair.tcl [list ECO_INPUT $next.setup.odb ECO_SPEF $next.setup.spef \
-    ECO_OUTPUT $next.odb ECO_SCENES $::env(HOLD_SCENES) ECO_CHECKS hold]
-  set database $next.odb
-  set spef $next.spef
+    ECO_OUTPUT $next.hold.odb ECO_SCENES $::env(HOLD_SCENES) ECO_CHECKS hold]
+  set database $next.hold.odb
+  set spef $next.hold.spef
 }
 
 # Database and report

@@ -117,52 +117,53 @@ if {!$changed_cells && ![dict size $touched]} {
   file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
   file copy -force $::env(ECO_SPEF) [file rootname $::env(ECO_OUTPUT)].spef
   stage_report $out/$name.txt $start [concat $lines [list "nothing to repair"]]
-  return
-}
-
-# Detailed routing of the changed nets
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that the repair did not touch. That net's wire goes too, and the router
-# runs again.
-set_thread_count $::env(ROUTE_THREADS)
-set attempts 0
-while {[catch {tee -file $out/$name.drt.log {detailed_route -output_drc $out/$name.drc.rpt -verbose 1}} message]} {
-  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read [open $out/$name.drt.log]]]
-  if {![llength $pins] || [incr attempts] > 5} {
-    error "eco: detailed routing failed: $message"
-  }
-  foreach {line pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-      odb::dbWire_destroy [[$iterm getNet] getWire]
-      dict set touched [[$iterm getNet] getName] [$iterm getNet]
+} else {
+  # Detailed routing of the changed nets
+  # The router can stop on a pin without an access point (DRT-1231) on a net
+  # that the repair did not touch. That net's wire goes too, and the router
+  # runs again.
+  set_thread_count $::env(ROUTE_THREADS)
+  set attempts 0
+  while {[catch {tee -file $out/$name.drt.log [list detailed_route -output_drc $out/$name.drc.rpt -verbose 1]} message]} {
+    set log [open $out/$name.drt.log]
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+    close $log
+    if {![llength $pins] || [incr attempts] > 5} {
+      error "eco: detailed routing failed: $message"
+    }
+    foreach {line pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+        dict set touched [[$iterm getNet] getName] [$iterm getNet]
+      }
     }
   }
-}
-set drc_count 0
-if {[file exists $out/$name.drc.rpt]} {
-  set drc_count [llength [regexp -all -inline -line {^\s*violation type} [read [open $out/$name.drc.rpt]]]]
-}
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
+  set drc_count 0
+  if {[file exists $out/$name.drc.rpt]} {
+    set drc_count [llength [regexp -all -inline -line {^\s*violation type} [read [open $out/$name.drc.rpt]]]]
   }
-}
-set antenna_nets [check_antennas -report_file $out/$name.antenna.rpt]
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  set antenna_nets [check_antennas -report_file $out/$name.antenna.rpt]
 
-# Database before extraction
-# extract_parasitics rewrites every wire without the router's patches, so a
-# database written after it breaks minimum area and corner spacing.
-write_db $::env(ECO_OUTPUT)
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef [file rootname $::env(ECO_OUTPUT)].spef
-read_spef [file rootname $::env(ECO_OUTPUT)].spef
+  # Database before extraction
+  # extract_parasitics rewrites every wire without the router's patches, so a
+  # database written after it breaks minimum area and corner spacing.
+  write_db $::env(ECO_OUTPUT)
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef [file rootname $::env(ECO_OUTPUT)].spef
+  read_spef [file rootname $::env(ECO_OUTPUT)].spef
 
-lappend lines "cells added, resized or moved $changed_cells" "nets routed again [dict size $touched]" \
-  "DRC violations $drc_count" "antenna violations $antenna_nets" "unrouted nets $unrouted"
-stage_report $out/$name.txt $start $lines
-if {$drc_count || $unrouted} {
-  error "eco: $drc_count DRC violations, $unrouted unrouted nets after routing"
+  lappend lines "cells added, resized or moved $changed_cells" "nets routed again [dict size $touched]" \
+    "DRC violations $drc_count" "antenna violations $antenna_nets" "unrouted nets $unrouted"
+  stage_report $out/$name.txt $start $lines
+  if {$drc_count || $unrouted} {
+    error "eco: $drc_count DRC violations, $unrouted unrouted nets after routing"
+  }
 }
