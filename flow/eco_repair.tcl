@@ -59,6 +59,12 @@ foreach scene $scenes {
   lappend lines [format "%s before: setup WNS %.1f ps, hold WNS %.1f ps" $scene \
     [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
 }
+# Slew and load on extracted parasitics
+# Global-route repair judges slew on estimated wires, which on route 5 came
+# out of extraction up to 1.56 times slower in slew on long M2 and M3 runs.
+if {"setup" in $::env(ECO_CHECKS)} {
+  repair_design
+}
 if {"setup" in $::env(ECO_CHECKS)} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100
 }
