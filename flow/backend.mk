@@ -82,17 +82,22 @@ $(ROUTE_DIR)/$(DESIGN_NAME).odb: $(ROUTE_DIR)/inputs.sha256
 route: $(ROUTE_DIR)/$(DESIGN_NAME).odb
 
 # Timing ECO on the routed database
-# Rounds of repair, setup and hold in the repair scenes and hold in the hold
-# scenes, each routing again only the nets it changed, until every mode meets
+# Rounds of repair, slew, setup and hold at the slow corner, then hold at the
+# fast one, each routing again only the nets it changed, until every mode meets
 # timing at each corner that sign-off times. A round that leaves as many
 # violating endpoints as the one before stops the stage.
+# Each session loads one corner: with the slow and fast corners loaded
+# together, the setup repair saw a 48 ps miss at syn_data[22] that no
+# single-corner timing shows, and spent 150 cell changes on it.
 export ECO_ROUNDS          := 3
+export ECO_SETUP_SCENES    := func_25g:slow
+export ECO_HOLD_SCENES     := scan_shift:fast func_25g:fast
 export ECO_CORNERS         := slow typical fast
 export ECO_SETUP_MARGIN_PS := $(REPAIR_SETUP_MARGIN_PS)
 export ECO_HOLD_MARGIN_PS  := $(REPAIR_HOLD_MARGIN_PS)
 ECO_DIR   := $(BUILD_DIR)/eco
 ECO_FILES := flow/eco.tcl flow/eco_repair.tcl flow/eco_timing.tcl
-ECO_HASH   = $(shell { echo '$(BACKEND_VARS) ROUTE_THREADS=$(ROUTE_THREADS) $(call stage_settings,ECO_ROUNDS ECO_CORNERS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS)'; \
+ECO_HASH   = $(shell { echo '$(BACKEND_VARS) ROUTE_THREADS=$(ROUTE_THREADS) $(call stage_settings,ECO_ROUNDS ECO_CORNERS ECO_SETUP_SCENES ECO_HOLD_SCENES ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS)'; \
                cat $(ROUTE_DIR)/$(DESIGN_NAME).odb $(BACKEND_FILES) $(ECO_FILES); } | sha256sum | cut -d' ' -f1)
 
 $(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/$(DESIGN_NAME).odb FORCE

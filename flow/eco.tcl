@@ -3,8 +3,8 @@
 # Rounds on the route stage's database. A round first times every mode at
 # each corner of ECO_CORNERS with extracted parasitics, one corner a session
 # (flow/eco_timing.tcl), and the stage ends when no endpoint has negative
-# slack. Otherwise it repairs setup and hold in REPAIR_SCENES, then hold in
-# HOLD_SCENES, each in a session of its own that routes again only the nets
+# slack. Otherwise it repairs setup and hold in ECO_SETUP_SCENES, then hold in
+# ECO_HOLD_SCENES, each in a session of its own that routes again only the nets
 # it changed (flow/eco_repair.tcl). The stage stops with an error when a
 # round leaves as many violating endpoints as the one before, or when
 # ECO_ROUNDS repairs leave any.
@@ -55,9 +55,9 @@ for {set round 0} {1} {incr round} {
   # Repair
   set next $out/round[expr {$round + 1}]
   session $next.setup.log $flow/eco_repair.tcl [list ECO_INPUT $database ECO_SPEF $spef \
-    ECO_OUTPUT $next.setup.odb ECO_SCENES $::env(REPAIR_SCENES) ECO_CHECKS "setup hold"]
+    ECO_OUTPUT $next.setup.odb ECO_SCENES $::env(ECO_SETUP_SCENES) ECO_CHECKS "setup hold"]
   session $next.hold.log $flow/eco_repair.tcl [list ECO_INPUT $next.setup.odb ECO_SPEF $next.setup.spef \
-    ECO_OUTPUT $next.hold.odb ECO_SCENES $::env(HOLD_SCENES) ECO_CHECKS hold]
+    ECO_OUTPUT $next.hold.odb ECO_SCENES $::env(ECO_HOLD_SCENES) ECO_CHECKS hold]
   set database $next.hold.odb
   set spef $next.hold.spef
 }
