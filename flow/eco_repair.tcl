@@ -59,16 +59,34 @@ foreach scene $scenes {
   lappend lines [format "%s before: setup WNS %.1f ps, hold WNS %.1f ps" $scene \
     [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
 }
+# Checks to repair
+# A check is repaired only where it fails in this session's scenes, and then
+# with its margin. Hold repair at the fast corner up to the margin, on paths
+# that already met it, put 9 setup misses at the slow corner, which the next
+# round's setup repair could only trade back.
+set checks {}
+foreach check $::env(ECO_CHECKS) {
+  set worst 1e9
+  foreach scene $scenes {
+    set slack [sta::worst_slack [expr {$check eq "setup" ? "-max" : "-min"}] -scene $scene]
+    set worst [expr {min($worst, $slack)}]
+  }
+  if {$worst < 0} {
+    lappend checks $check
+  }
+}
+lappend lines "checks repaired: [expr {[llength $checks] ? $checks : "none"}]"
+
 # Slew and load on extracted parasitics
 # Global-route repair judges slew on estimated wires, which on route 5 came
 # out of extraction up to 1.56 times slower in slew on long M2 and M3 runs.
 if {"setup" in $::env(ECO_CHECKS)} {
   repair_design
 }
-if {"setup" in $::env(ECO_CHECKS)} {
+if {"setup" in $checks} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100
 }
-if {"hold" in $::env(ECO_CHECKS)} {
+if {"hold" in $checks} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
 }
 
