@@ -83,11 +83,25 @@ lappend lines "checks repaired: [expr {[llength $checks] ? $checks : "none"}]"
 if {"setup" in $::env(ECO_CHECKS)} {
   repair_design
 }
+# The kept guides can miss a pin of a net that the previous session changed
+# (RSZ-0074 in route 6's second round). The design is then routed globally
+# again, which renews every guide and leaves every wire, and the repair is
+# repeated.
+proc repair {args} {
+  if {[catch {repair_timing {*}$args} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    puts "eco: $message; global routing again"
+    global_route -congestion_iterations 100
+    repair_timing {*}$args
+  }
+}
 if {"setup" in $checks} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100
+  repair -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100
 }
 if {"hold" in $checks} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+  repair -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
 }
 
 # Place new and resized cells, the others locked
