@@ -96,8 +96,9 @@ Review of the plan
        105 and 70 ps.
      - Clock report (``make clock-report``): insertion and skew after the clock tree,
        every corner, both functional modes
-     - miss: 423.5 ps insertion and 83.6 ps skew at the slow corner on route 5, against
-       350 and 80 ps; the typical and fast corners pass
+     - miss: 400.6 ps insertion at the slow corner on route 6 against 350 ps (423.5 ps on
+       route 5); skew 62.0 ps and the typical and fast corners pass
+       (``runs/route-6.rst``)
    * - DR-7
      - At 995.328 MHz each phase is 502.35 ps. An OR2x2 at 5.8 fF (37.2 ps rise, 40.1 ps
        fall at SS) alone leaves a low phase of 499.4 ps, under the 500 ps limit.
@@ -106,9 +107,11 @@ Review of the plan
        frequencies. The mux gates' loads keep fall minus rise within 2 ps at every corner.
      - Rate-switch simulation (``make check-rate-switch``) on the RTL and on the
        SDF-annotated final netlist, and the clock report's duty-cycle distortion
-     - miss: passed on the RTL. On route 5 with the slow SDF the 25G low phase is 486.7 ps
-       against 500 ps, so the fast SDF was not run, and the distortion from the rate-clock
-       pin to the mux output is 16.5 ps at the slow corner against 2 ps
+     - pass on route 6: with the two-stage combining gate (CH-2) the rate-switch bench
+       passes on the RTL and with the slow SDF (every phase at least 501.3 ps), and the
+       distortion from the rate-clock pin to the mux output is 1.0, 0.7 and 0.8 ps at the
+       slow, typical and fast corners (``runs/route-6.rst``); on route 5 the low phase was
+       486.7 ps
    * - DR-8
      - 49,200 synthesized cells at 32 taps grow by scan hold repair, about 5,000 SRAM input
        hold buffers and the clock tree to about 55,800 placed, against about 50,000.
@@ -117,9 +120,10 @@ Review of the plan
        at the first placement, and set once more if the placed count is off by over 5%.
        Each bank is clocked no later than its channel registers.
      - Placed cell count at each placement, in the run table
-     - miss: 54,187 cells at the first placement, 54,082 at placement 4 and 62,552 in the
-       final database of route 5, against about 50,000, with ``CORR_TAPS`` at its lowest
-       allowed value of 24
+     - miss: 54,192 cells at placement and 59,658 in the final database of route 6 (62,552
+       on route 5), against about 50,000, with ``CORR_TAPS`` at its lowest allowed value of
+       24; the plan now states the measured size by unit and stage (Cell count and
+       CORR_TAPS)
    * - DR-9
      - A core reset in mid-burst at 12.5G stops the ``rx_clk12`` side and starts the
        ``rx_clk25`` side on separate synchronizers, which can leave a 250 ps phase.

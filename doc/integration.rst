@@ -10,9 +10,9 @@ the plan.
 
 The block is not signed off. Every measured figure in this note is listed with the run that
 gave it under `Measured figures`_ at the end, and figures that will move with the next run
-are not repeated in the text. The current table comes from route 5, the final database of
-the last full build, from sign-off run 3 on that database (signoff-3), and from
-``make handoff`` on it. The SRAM views are
+are not repeated in the text. The current table comes mostly from route 6, the final database of
+the last full build, and from sign-off run 4 on it (signoff-4); the interface and
+forwarded-clock figures are still those of route 5 and are marked so. The SRAM views are
 typical-only models, so every figure whose path or power goes through an SRAM is an
 estimate, and the table marks each one.
 
@@ -55,16 +55,16 @@ been tried.
    * - South
      - M5
      - 35
-     - ``scan_in[15:0]``, ``scan_out[15:0]`` and ``scan_en`` near the west corner,
-       ``scan_mode`` and ``scan_clk`` at x = 215 um
+     - ``scan_clk`` at x = 12.0 um, then ``scan_in[15:0]``, ``scan_out[15:0]``,
+       ``scan_en`` and ``scan_mode`` from x = 14 to 84 um, under the correlator
 
 Every edge carries pins, so no edge of one instance may abut another instance or a block
 whose pins would face them. The chip leaves a routing channel along each edge, sized by
 its own router for the pin counts above.
 
 Inside the outline, M1 to M7 are the block's own, and the abstract obstructs them over the
-whole outline. On M8 the block has its grid's horizontal straps, 1.6 um wide every 10.8 um
-(VDD at y = 8.56 + 21.6k um, VSS at y = 5.36 + 21.6k um), and the abstract obstructs only
+whole outline. On M8 the block has its grid's horizontal straps, 1.6 um wide, each net every 7.2 um
+(VDD at y = 6.56 + 7.2k um, VSS at y = 3.36 + 7.2k um), and the abstract obstructs only
 those, so the chip may route M8 between them. On M9 the block's vertical supply straps are
 its supply pins, and the rest of M9 above the block is free.
 
@@ -325,9 +325,9 @@ Supplies and IR drop
 --------------------
 
 The block has one supply, VDD at 0.7 V nominal (0.63 V at the slow corner and 0.77 V at
-the fast one), and its ground VSS. Its supply pins are its M9 straps, 13 for each net,
+the fast one), and its ground VSS. Its supply pins are its M9 straps, 26 for each net,
 1.6 um wide, running the height of the core from y = 2.151 to 142.569 um. VDD straps are
-at x = 8.56 + 21.6k um and VSS straps at x = 5.36 + 21.6k um (left edges, k = 0 to 12).
+at x = 8.56 + 10.8k um and VSS straps at x = 5.36 + 10.8k um (left edges, k = 0 to 25).
 The chip joins them with its own M9 straps over the same positions. The block's grid carries them down through M8 and M5 to
 the M1 and M2 rails and the SRAMs' M4 straps.
 
@@ -508,9 +508,10 @@ What was not checked
 Measured figures
 ----------------
 
-Each figure names the run that gave it. route 5 is the final database of the last full
-build, signoff-3 is sign-off run 3 on it, and hand-off is ``make handoff`` on it. An
-estimate rests on the SRAMs' typical-only views.
+Each figure names the run that gave it. route 6 is the final database of the last full
+build and signoff-4 is sign-off run 4 on it; route 5 and signoff-3 are the build before
+it, and hand-off (route 5) is ``make handoff`` with its interface analysis on route 5,
+not yet repeated on route 6. An estimate rests on the SRAMs' typical-only views.
 
 .. list-table::
    :header-rows: 1
@@ -521,64 +522,64 @@ estimate rests on the SRAMs' typical-only views.
      - Run
    * - Outline, die and core
      - 285.12 x 144.72 um (41,262.6 um2), core 280.80 x 140.40 um
-     - signoff-3
+     - signoff-4
    * - Cells, area
-     - 62,552 placed cells, 10,306.8 um2 of cells and 11,499.2 um2 of macros
-     - signoff-3
+     - 59,658 placed cells, 10,086.5 um2 of cells and 11,499.2 um2 of macros
+     - signoff-4
    * - Setup slack, slow corner
-     - func_25g -1.4 ps at one endpoint, a bank's read data (estimate); func_12g5
-       +183.5 ps; scan_shift +226.8 ps
-     - signoff-3
+     - func_25g -4.35 ps at 9 endpoints (``head_new_reg`` to the syndrome columns); func_12g5
+       and scan_shift met
+     - signoff-4
    * - Hold slack, fast corner
-     - -8.0 ps at four endpoints (shift paths into ``hit_addr``), the same in all three
-       modes
-     - signoff-3
+     - met in all three modes, worst +1.5 ps
+     - signoff-4
    * - Setup and hold slack of the hand-off SDC with the netlist and SPEF, slow corner
      - func_25g -1.4 and +25.1 ps; func_12g5 +183.5 and +25.1 ps; scan_shift +226.6 and
        +25.1 ps
-     - hand-off
+     - hand-off (route 5)
    * - Interface margin beyond the budget, func_25g, slow corner, setup and hold
      - ``phy_data`` 178.3 and 157.9 ps; MAC inputs 33.1 and 217.7 ps; MAC outputs 94.5 and
        93.5 ps; LDPC outputs 185.2 and 59.0 ps; AXI inputs 765.7 and 37.0 ps; AXI outputs
        216.7 and 350.6 ps
-     - hand-off
+     - hand-off (route 5) (route 5)
    * - Interface margin beyond the budget, func_12g5, slow corner, setup
      - ``phy_data`` 748.3 ps; MAC inputs 453.1 ps; MAC outputs 514.5 ps; LDPC outputs
        705.2 ps
-     - hand-off
+     - hand-off (route 5)
    * - ``core_clk`` register arrival from the rate-clock pin, mean, func_25g
      - 368.6 ps slow, 292.7 ps typical, 252.8 ps fast
-     - signoff-3
+     - signoff-3 (route 5)
    * - ``aclk`` register arrival from its pin, mean
      - 107.4 ps slow, 81.5 ps typical, 68.5 ps fast
-     - signoff-3
+     - signoff-3 (route 5)
    * - ``core_clk`` insertion and skew, slow corner
-     - 423.5 ps (limit 350) and 83.6 ps (limit 80); typical 338.1 and 66.9 ps, fast 294.6
-       and 59.4 ps
-     - route 5, clock report
+     - 400.6 ps (limit 350) and 62.0 ps (limit 80); typical 325.4 and 53.7 ps, fast 288.2
+       and 51.1 ps
+     - route 6, clock report
    * - ``mac_clk`` at its pin after the ``rx_clk25`` edge, rising, late and early
      - 425.8 and 370.2 ps slow, 340.8 and 297.3 ps typical, 294.8 and 257.6 ps fast
-     - hand-off
+     - hand-off (route 5)
    * - ``ldpc_clk`` at its pin after the ``rx_clk25`` edge, rising, late and early
      - 426.5 and 370.7 ps slow, 343.0 and 299.1 ps typical, 297.8 and 260.2 ps fast
-     - hand-off
+     - hand-off (route 5)
    * - Forwarded clocks' falling edge after their rising edge's latency, slow corner
      - 54.1 ps (``mac_clk``), 55.3 ps (``ldpc_clk``)
-     - hand-off
+     - hand-off (route 5)
    * - Rate switch
      - switches within the limit; 25G low phase at the mux output 486.7 ps against
-       500 ps
-     - route 5, rate-switch bench
+       500 ps on route 5; on route 6 every phase at least 501.3 ps with the slow SDF,
+       switches within 3.25 ``rx_clk12`` cycles
+     - route 6, rate-switch bench
    * - Four-state reset
-     - no control output unknown after reset, known from 2,512 ps
-     - route 5, reset bench
+     - no control output unknown after reset, known from 2,511.7 ps
+     - route 6, reset bench
    * - Scan
-     - 16 of 16 chains shift correctly
-     - route 5, scan-shift bench
+     - 16 of 16 chains shift correctly, 3 lockup latches
+     - route 6, scan-shift bench
    * - Power, typical corner, ``workload25``
-     - 73.65 mW, of which 54.3 mW in the SRAMs (estimate), 7.67 mW in the clock network and
+     - 73.42 mW, of which 54.3 mW in the SRAMs (estimate), 7.48 mW in the clock network and
        1.58 mW leakage
-     - signoff-3
+     - signoff-4
    * - Static IR drop from the M9 pins, typical corner
-     - VDD 9.52% (66.6 mV), VSS 8.67% (60.7 mV), limit 2.5% (estimate)
-     - signoff-3
+     - VDD 1.87% (13.1 mV), limit 2.5% (estimate); 9.52% on route 5
+     - signoff-4

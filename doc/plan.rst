@@ -793,50 +793,77 @@ the final netlists; it counts a register and the logic of its inputs into the re
 unit (logic that reaches only ports is top level), and leaves out taps and fill, as the
 placed-cell count does.
 
-Route 5 (flow of commit 92ae1be), from ``python3 flow/size_report.py`` on its netlists:
+Route 6 (flow of commit b168447), from ``python3 flow/size_report.py`` on its netlists, which
+the final stage writes to ``build/bsync/final/size.txt``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 60 20 20
 
    * - Unit or stage
-     - Cells
+     - Route 6
+     - Route 5
    * - Search (``u_search``: correlator and detector, 24 taps)
+     - 18,207
      - 18,132
    * - Syndrome (``u_syndrome``)
+     - 12,213
      - 12,214
    * - Window and pre-lock buffer channels (``u_buffer``)
+     - 6,193
      - 6,166
    * - Burst control (``u_ctrl``)
+     - 5,084
      - 5,034
    * - Burst control, status events (``u_status``)
+     - 2,367
      - 2,364
    * - Rewind (``u_rewind``)
+     - 1,362
      - 1,385
    * - Register bridge, registers and counters (``u_regs``)
+     - 1,360
      - 1,309
    * - Burst control, descriptor FIFO (``u_desc_fifo``)
+     - 797
      - 800
    * - Register bridge, AXI4-Lite slave (``u_axi_slave``)
+     - 306
      - 304
    * - Clocks and resets (``u_clocks``)
+     - 174
      - 219
    * - Top level (port logic)
+     - 2,967
      - 3,017
    * - Synthesized total
+     - 51,030
      - 50,944
    * - Hold repair
+     - 4,126
      - 7,403
    * - Slew and load repair
+     - 3,084
      - 2,806
    * - Clock tree
+     - 749
      - 777
    * - Port buffers
      - 440
+     - 440
    * - Setup repair
+     - 242
      - 198
+   * - Other (lockup latches)
+     - 3
+     - 0
    * - Final total (16 synthesized cells removed)
+     - 59,658
      - 62,552
 
-Hold repair is the largest addition, most of it on shift paths, where it is a cost of the
-scan chain order and not of the function.
+The measured size is 59,658 placed cells, 19% over the planned 50,000, at the lowest
+``CORR_TAPS``. Hold repair is the largest addition. On route 5 most of it sat on shift paths, a cost of
+the chain order rather than of the function; route 6 reorders each chain by clock leaf after
+the tree, with a lockup latch where a chain crosses between branches whose skew exceeds
+the hold margin, and the clock tree stage's hold buffers fell from 5,562 to 2,657. What is
+left sits mostly on the SRAM inputs and on functional paths.

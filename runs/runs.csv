@@ -26,3 +26,8 @@ cts-5,92ae1be,cts,func_25g,12.7,0.0,10.0,,,10157.2,61054,route-5.rst
 grt-5,92ae1be,grt,func_25g,9.8,0.0,4.4,0,,10265.4,61984,route-5.rst
 route-5,92ae1be,route,func_25g,85.3,0.0,-17.0,,0,10265.4,61984,route-5.rst
 eco-5,92ae1be,eco,func_25g,-1.4,-1.4,-8.0,,0,10306.8,62552,route-5.rst
+place-6,4a07dec,place,func_25g,-12.0,-270.5,18.0,,,9411.0,54192,route-6.rst
+cts-6,b168447,cts,func_25g,-1.0,-4.3,10.0,,,9952.6,58779,route-6.rst
+grt-6,b168447,grt,func_25g,-3.5,-3.5,0.9,0,,10073.8,59487,route-6.rst
+route-6,b168447,route,func_25g,0.1,0.0,-6.9,,0,10073.8,59487,route-6.rst
+eco-6,b168447,eco,func_25g,-4.35,-18.5,6.8,,0,10086.5,59658,route-6.rst
