@@ -107,6 +107,11 @@ of them. With global-route estimates on round 1's database it sees 34, and stops
 same stale guide (RSZ-0074) as the second round. Why global-route repair left the
 scan_mode net is not diagnosed.
 
+The setup misses start at ``head_new_reg``, whose output the ECO's hold session had given
+two hold buffers (53 ps), and pass about 20 slew and load repair buffers on the way to
+the syndrome columns (``runs/route-6-paths.txt``, an excerpt of sign-off's
+report).
+
 Own checks on the same database and its SPEF:
 
 - clock report: insertion 400.6 ps slow (limit 350), 325.4 ps typical, 288.2 ps fast;
