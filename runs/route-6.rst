@@ -103,8 +103,10 @@ The slew misses are the inverted scan_mode net from ``_51032_`` (INVx1) to the h
 test muxes at the west edge and the AXI clock's test mux in the north-east (0.515 ns at
 the slow corner), and one scan_en net of bank channel 3 (21 SE pins, 0.347 ns). The ECO's
 repair_design ran without parasitic estimates (EST-0027, wire-load models) and saw none
-of them. With global-route estimates on round 1's database it sees 34, and stops on the
-same stale guide (RSZ-0074) as the second round. Why global-route repair left the
+of them. With global-route estimates on round 1's database it sees 34, and stops on a
+guide that misses a pin (RSZ-0074, net ``_11866_`` from ``switch_done_reg`` to
+``switch_req_reg/SI`` and 7 other loads), even after ``global_route`` is run again in the
+same session; that is the next item for the ECO stage. Why global-route repair left the
 scan_mode net is not diagnosed.
 
 The setup misses start at ``head_new_reg``, whose output the ECO's hold session had given
