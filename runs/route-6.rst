@@ -127,3 +127,18 @@ Own checks on the same database and its SPEF:
 - idle power: PASS, 2.578 of 19.144 mW (13.47%)
 - hand-off: PASS, every view read back (abstract and models in six OpenROAD sessions,
   the netlist, each mode's SDC in OpenSTA with the netlist and SPEF, the GDS in KLayout)
+
+Sign-off run 5
+--------------
+
+``signoff run signoff/bsync.toml --record`` on the same database renewed
+``runs/signoff.csv`` (18 figures)::
+
+   SIGNOFF FAIL bsync (not signed off): 25 passed; failed: record; open: slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+   FAIL  record       0 of 1 items passed
+         fail pending/*: nothing fails under the pending row bsync:record: remove the row
+   PASS  ir           2 of 2 items passed
+
+The record row is gone with the renewed file, so every failing check of run 5 is on the
+pending list.

@@ -23,8 +23,12 @@ the design review with the test or run that covers each case.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not made: sign-off run 4 on route 6
-is SIGNOFF FAIL, with 24 checks passed: the ir check failed only because its pending row was still listed after the drop had passed, and slack, clocks, electrical and record are open. The RTL took two changes after its freeze at f56da6a, each forced by a
+The design is **not signed off**, and release 1.0 is not made. Sign-off run 4 on route 6
+(inside `make -j4 signoff`) gave SIGNOFF FAIL with 24 checks passed, ir failing only on its
+stale pending row. Run 5 on the same database, with `--record`, renewed `runs/signoff.csv`
+and gave SIGNOFF FAIL with 25 passed, record failing only on its stale pending row and
+slack, clocks and electrical open; both stale rows are gone, so what fails is on the
+pending list. The RTL took two changes after its freeze at f56da6a, each forced by a
 sign-off report (`u_rewind.x_keep[0]` as a constant, and the two-stage combining gate of the
 clock mux), both reviewed in the design review (CH-2, CH-3, CR-1 to CR-10). The figures
 below come from route 6, the final database of a build that started empty (record
@@ -56,7 +60,6 @@ Open (rows in `signoff/pending`):
   head and one scan_en net of a bank channel. The ECO's repair_design ran without
   parasitic estimates and saw none of them.
 - Clock insertion at the slow corner: 400.6 ps against 350 ps, after two tree builds.
-- runs/signoff.csv is still route 3's; it is renewed with --record once the design closes.
 - Mutants 94 and 108 change no output at the ports, only how long a datapath clock gate
   stays open, and survive the top-level bench (the unit test catches both).
 - Size: 59,658 placed cells against the planned 50,000 at the lowest `CORR_TAPS`; the
@@ -88,9 +91,11 @@ Open (rows in `signoff/pending`):
 | Idle power | at most 15% of full load | 13.47% | `make check-idle-power`, route 6 |
 | IR drop | at most 2.5% | 1.87% VDD (13.1 mV) | signoff-4 |
 | DRC, LVS, routing | the command's rules | pass | signoff-4 |
+| Record | main figures within 2% of `runs/signoff.csv` | renewed from route 6 | signoff-5 |
 | Hand-off views | every view read back | pass | `make handoff`, route 6 |
 
-signoff-4 is the `signoff run` inside `make -j4 signoff` on route 6 (`runs/route-6.rst`).
+signoff-4 is the `signoff run` inside `make -j4 signoff` on route 6, and signoff-5 the
+`signoff run --record` after it on the same database (`runs/route-6.rst`).
 The own checks ran on the same database and its SPEF. Figures through an SRAM rest on the
 SRAMs' typical-only views and are estimates.
 
