@@ -95,9 +95,18 @@ export ECO_HOLD_SCENES     := scan_shift:fast func_25g:fast
 export ECO_CORNERS         := slow typical fast
 export ECO_SETUP_MARGIN_PS := $(REPAIR_SETUP_MARGIN_PS)
 export ECO_HOLD_MARGIN_PS  := $(REPAIR_HOLD_MARGIN_PS)
+# Electrical repair (flow/eco_electrical.tcl): at the slow corner, where
+# route 6's clock-pin slews ran about 3% above the typical corner's, clock
+# pins over 54 ps are mended against sign-off's 60 ps at the typical corner.
+export ECO_ELECTRICAL_SCENES   := func_25g:slow
+export ECO_CLOCK_SLEW_PS       := 54
+export ECO_CLOCK_SLEW_LIMIT_PS := 60
+export ECO_CLOCK_BUFFER        := BUFx12f_ASAP7_75t_SL
+export ECO_SLEW_MARGIN         := 60
 ECO_DIR   := $(BUILD_DIR)/eco
-ECO_FILES := flow/eco.tcl flow/eco_repair.tcl flow/eco_timing.tcl
-ECO_HASH   = $(shell { echo '$(BACKEND_VARS) ROUTE_THREADS=$(ROUTE_THREADS) $(call stage_settings,ECO_ROUNDS ECO_CORNERS ECO_SETUP_SCENES ECO_HOLD_SCENES ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS)'; \
+ECO_FILES := flow/eco.tcl flow/eco_repair.tcl flow/eco_timing.tcl flow/eco_checks.tcl flow/eco_electrical.tcl
+ECO_HASH   = $(shell { echo '$(BACKEND_VARS) ROUTE_THREADS=$(ROUTE_THREADS) $(call stage_settings,ECO_ROUNDS ECO_CORNERS ECO_SETUP_SCENES ECO_HOLD_SCENES ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS \
+               ECO_ELECTRICAL_SCENES ECO_CLOCK_SLEW_PS ECO_CLOCK_SLEW_LIMIT_PS ECO_CLOCK_BUFFER ECO_SLEW_MARGIN)'; \
                cat $(ROUTE_DIR)/$(DESIGN_NAME).odb $(BACKEND_FILES) $(ECO_FILES); } | sha256sum | cut -d' ' -f1)
 
 $(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/$(DESIGN_NAME).odb FORCE

@@ -3,7 +3,9 @@
 # Rounds on the route stage's database. A round first times every mode at
 # each corner of ECO_CORNERS with extracted parasitics, one corner a session
 # (flow/eco_timing.tcl), and the stage ends when no endpoint has negative
-# slack. Otherwise it repairs setup and hold in ECO_SETUP_SCENES, then hold in
+# slack and no pin is over a slew, capacitance, fanout or clock-pin slew
+# limit. Otherwise it repairs those limits in ECO_ELECTRICAL_SCENES where any
+# is missed, then setup and hold in ECO_SETUP_SCENES, then hold in
 # ECO_HOLD_SCENES, each in a session of its own that routes again only the nets
 # it changed (flow/eco_repair.tcl). The stage stops with an error when a
 # round leaves as many violating endpoints as the one before, or when
@@ -31,13 +33,20 @@ for {set round 0} {1} {incr round} {
 
   # Slack of every mode at each corner
   set violations 0
+  set electrical 0
   foreach corner $::env(ECO_CORNERS) {
     session $out/round$round.$corner.log $flow/eco_timing.tcl [list ECO_INPUT $database \
       ECO_SPEF $spef ECO_CORNER $corner ECO_TIMING $out/round$round.$corner.txt]
     set results [open $out/round$round.$corner.txt]
     foreach {scene check worst total count} [read $results] {
-      lappend lines [format "round %d %s %s WNS %.1f ps TNS %.1f ps, %d endpoints below 0" \
-        $round $scene $check $worst $total $count]
+      if {$check in {setup hold}} {
+        lappend lines [format "round %d %s %s WNS %.1f ps TNS %.1f ps, %d endpoints below 0" \
+          $round $scene $check $worst $total $count]
+      } else {
+        lappend lines [format "round %d %s %s worst slack %.1f, %d pins over the limit" \
+          $round $scene $check $worst $count]
+        incr electrical $count
+      }
       incr violations $count
     }
     close $results
@@ -54,6 +63,12 @@ for {set round 0} {1} {incr round} {
 
   # Repair
   set next $out/round[expr {$round + 1}]
+  if {$electrical} {
+    session $next.electrical.log $flow/eco_repair.tcl [list ECO_INPUT $database ECO_SPEF $spef \
+      ECO_OUTPUT $next.electrical.odb ECO_SCENES $::env(ECO_ELECTRICAL_SCENES) ECO_CHECKS electrical]
+    set database $next.electrical.odb
+    set spef $next.electrical.spef
+  }
   session $next.setup.log $flow/eco_repair.tcl [list ECO_INPUT $database ECO_SPEF $spef \
     ECO_OUTPUT $next.setup.odb ECO_SCENES $::env(ECO_SETUP_SCENES) ECO_CHECKS "setup hold"]
   session $next.hold.log $flow/eco_repair.tcl [list ECO_INPUT $next.setup.odb ECO_SPEF $next.setup.spef \
@@ -67,7 +82,8 @@ file copy -force $database $::env(ECO_OUTPUT)
 set report [open $out/eco.txt w]
 puts $report [format "runtime %d s, %d repair rounds" [expr {[clock seconds] - $start}] $round]
 for {set repair 1} {$repair <= $round} {incr repair} {
-  foreach step {setup hold} {
+  foreach step {electrical setup hold} {
+    if {![file exists $out/round$repair.$step.txt]} continue
     set step_report [open $out/round$repair.$step.txt]
     puts $report "round $repair $step repair:\n[string trim [read $step_report]]"
     close $step_report

@@ -66,6 +66,7 @@ foreach scene $scenes {
 # round's setup repair could only trade back.
 set checks {}
 foreach check $::env(ECO_CHECKS) {
+  if {$check eq "electrical"} continue
   set worst 1e9
   foreach scene $scenes {
     set slack [sta::worst_slack [expr {$check eq "setup" ? "-max" : "-min"}] -scene $scene]
@@ -77,12 +78,14 @@ foreach check $::env(ECO_CHECKS) {
 }
 lappend lines "checks repaired: [expr {[llength $checks] ? $checks : "none"}]"
 
-# Slew and load on extracted parasitics
-# Global-route repair judges slew on estimated wires, which on route 5 came
-# out of extraction up to 1.56 times slower in slew on long M2 and M3 runs.
-if {"setup" in $::env(ECO_CHECKS)} {
-  repair_design
+# Slew, capacitance and clock-pin slew, in a session of their own: the
+# repair works on placement estimates of the failing nets alone
+# (flow/eco_electrical.tcl), which would leave the timing repair below
+# without the extracted parasitics.
+if {"electrical" in $::env(ECO_CHECKS)} {
+  source [file dirname [info script]]/eco_electrical.tcl
 }
+
 # The kept guides can miss a pin of a net that the previous session changed
 # (RSZ-0074 in route 6's second round). The design is then routed globally
 # again, which renews every guide and leaves every wire, and the repair is

@@ -28,7 +28,10 @@ if {![file exists $::env(ECO_SPEF)]} {
 }
 read_spef $::env(ECO_SPEF)
 
-# Slack and violating endpoints of each scene
+# Slack and violating endpoints of each scene, then its electrical misses
+# (worst slack in ps, fF or loads) and, at the typical corner where sign-off
+# judges it, the clock-pin slew (worst excess in ps)
+source [file dirname [info script]]/eco_checks.tcl
 set results [open $::env(ECO_TIMING) w]
 foreach scene $scenes {
   foreach check {setup hold} min_max {max min} {
@@ -38,6 +41,22 @@ foreach scene $scenes {
     puts $results [format "%s %s %.1f %.1f %d" $scene $check \
       [sta::worst_slack -$min_max -scene $scene] [sta::total_negative_slack -$min_max -scene $scene] $violations]
   }
+  set worst 0.0
+  set count 0
+  foreach {pin slack} [electrical_violators $scene] {
+    set worst [expr {min($worst, $slack)}]
+    incr count
+  }
+  puts $results [format "%s electrical %.1f 0 %d" $scene $worst $count]
+}
+if {$corner eq "typical"} {
+  set worst 0.0
+  set count 0
+  foreach {pin slew} [clock_pins_over $::env(ECO_CLOCK_SLEW_LIMIT_PS)] {
+    set worst [expr {min($worst, $::env(ECO_CLOCK_SLEW_LIMIT_PS) - $slew)}]
+    incr count
+  }
+  puts $results [format "%s clock_slew %.1f 0 %d" $corner $worst $count]
 }
 close $results
 
