@@ -24,7 +24,10 @@ proc session {log script settings} {
     > /dev/null 2>@ stderr
 }
 
+# Each session's settings go through the environment, ECO_INPUT and
+# ECO_OUTPUT among them, so the stage's own are kept here.
 set database $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
 set spef $out/round0.spef
 file delete $spef
 set lines {}
@@ -78,7 +81,7 @@ for {set round 0} {1} {incr round} {
 }
 
 # Database and report
-file copy -force $database $::env(ECO_OUTPUT)
+file copy -force $database $output
 set report [open $out/eco.txt w]
 puts $report [format "runtime %d s, %d repair rounds" [expr {[clock seconds] - $start}] $round]
 for {set repair 1} {$repair <= $round} {incr repair} {
