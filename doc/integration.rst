@@ -8,11 +8,13 @@ and has its scan pins on the south edge. The ports and registers are specified i
 interface specification, and the sizes and budgets behind the figures below are derived in
 the plan.
 
-The block is not signed off. Every measured figure in this note is listed with the run that
+This note describes release 1.0. The sign-off command gives SIGNOFF PASS on its database;
+one target of the specification, core_clk insertion at the slow corner, is missed (see
+the table). Every measured figure in this note is listed with the run that
 gave it under `Measured figures`_ at the end, and figures that will move with the next run
-are not repeated in the text. The current table comes mostly from route 6, the final database of
-the last full build, and from sign-off run 4 on it (signoff-4); the interface and
-forwarded-clock figures are still those of route 5 and are marked so. The SRAM views are
+are not repeated in the text. The table comes from release 1.0 (route 7, the database of
+a build that started empty, and the ``make -j4 signoff`` on it); the figures of the
+forwarded clocks at their pins are still those of route 5 and are marked so. The SRAM views are
 typical-only models, so every figure whose path or power goes through an SRAM is an
 estimate, and the table marks each one.
 
@@ -501,17 +503,18 @@ What was not checked
   have no worst and best parasitics of their own.
 - The SRAM views are typical-only, so every timing, power and drop figure through an SRAM
   is an estimate, and the GDS has no layout for them.
-- The block is not signed off. Sign-off run 3 misses setup, hold, slew, clock-pin slew and
-  IR drop by the figures in the table below, and the clock report, the rate-switch bench
-  and the IR drop have open items of their own.
+- core_clk insertion at the slow corner is 400.7 ps against the specification's 350 ps
+  (the clock report); the sign-off command passes, since it does not judge insertion
+  against that target. A chip that budgets its own clock for 350 ps of block insertion
+  has to allow about 51 ps more at the slow corner.
 
 Measured figures
 ----------------
 
-Each figure names the run that gave it. route 6 is the final database of the last full
-build and signoff-4 is sign-off run 4 on it; route 5 and signoff-3 are the build before
-it, and hand-off (route 5) is ``make handoff`` with its interface analysis on route 5,
-not yet repeated on route 6. An estimate rests on the SRAMs' typical-only views.
+Each figure names the run that gave it. release 1.0 is the ``make -j4 signoff`` at
+commit eff7237 on route 7 (sign-off, clock report, hand-off and the own checks);
+route 5 and signoff-3 are an earlier build, and hand-off (route 5) is ``make handoff``
+on route 5. An estimate rests on the SRAMs' typical-only views.
 
 .. list-table::
    :header-rows: 1
@@ -522,30 +525,29 @@ not yet repeated on route 6. An estimate rests on the SRAMs' typical-only views.
      - Run
    * - Outline, die and core
      - 285.12 x 144.72 um (41,262.6 um2), core 280.80 x 140.40 um
-     - signoff-4
+     - release 1.0
    * - Cells, area
-     - 59,658 placed cells, 10,086.5 um2 of cells and 11,499.2 um2 of macros
-     - signoff-4
+     - 59,661 placed cells, 10,087.8 um2 of cells and 11,499.2 um2 of macros
+     - release 1.0
    * - Setup slack, slow corner
-     - func_25g -4.35 ps at 9 endpoints (``head_new_reg`` to the syndrome columns); func_12g5
-       and scan_shift met
-     - signoff-4
+     - func_25g +9.78 ps, func_12g5 +175.8 ps, scan_shift +280.1 ps
+     - release 1.0
    * - Hold slack, fast corner
-     - met in all three modes, worst +1.5 ps
-     - signoff-4
+     - met in all three modes, worst +1.27 ps (scan_shift)
+     - release 1.0
    * - Setup and hold slack of the hand-off SDC with the netlist and SPEF, slow corner
-     - func_25g -1.4 and +25.1 ps; func_12g5 +183.5 and +25.1 ps; scan_shift +226.6 and
-       +25.1 ps
-     - hand-off (route 5)
+     - func_25g +9.8 and +28.5 ps; func_12g5 +175.8 and +28.5 ps; scan_shift +280.0 and
+       +21.1 ps
+     - release 1.0
    * - Interface margin beyond the budget, func_25g, slow corner, setup and hold
-     - ``phy_data`` 178.3 and 157.9 ps; MAC inputs 33.1 and 217.7 ps; MAC outputs 94.5 and
-       93.5 ps; LDPC outputs 185.2 and 59.0 ps; AXI inputs 765.7 and 37.0 ps; AXI outputs
-       216.7 and 350.6 ps
-     - hand-off (route 5) (route 5)
+     - ``phy_data`` 259.2 and 145.7 ps; MAC inputs 117.6 and 186.5 ps; MAC outputs 126.0 and
+       100.3 ps; LDPC outputs 324.7 and 52.6 ps; AXI inputs 717.6 and 60.5 ps; AXI outputs
+       590.7 and 237.0 ps
+     - release 1.0
    * - Interface margin beyond the budget, func_12g5, slow corner, setup
-     - ``phy_data`` 748.3 ps; MAC inputs 453.1 ps; MAC outputs 514.5 ps; LDPC outputs
-       705.2 ps
-     - hand-off (route 5)
+     - ``phy_data`` 829.2 ps; MAC inputs 537.6 ps; MAC outputs 546.0 ps; LDPC outputs
+       844.7 ps
+     - release 1.0
    * - ``core_clk`` register arrival from the rate-clock pin, mean, func_25g
      - 368.6 ps slow, 292.7 ps typical, 252.8 ps fast
      - signoff-3 (route 5)
@@ -553,9 +555,9 @@ not yet repeated on route 6. An estimate rests on the SRAMs' typical-only views.
      - 107.4 ps slow, 81.5 ps typical, 68.5 ps fast
      - signoff-3 (route 5)
    * - ``core_clk`` insertion and skew, slow corner
-     - 400.6 ps (limit 350) and 62.0 ps (limit 80); typical 325.4 and 53.7 ps, fast 288.2
-       and 51.1 ps
-     - route 6, clock report
+     - 400.7 ps (limit 350, missed) and 61.8 ps (limit 80); typical 318.4 and 46.6 ps, fast
+       277.9 and 40.6 ps
+     - release 1.0, clock report
    * - ``mac_clk`` at its pin after the ``rx_clk25`` edge, rising, late and early
      - 425.8 and 370.2 ps slow, 340.8 and 297.3 ps typical, 294.8 and 257.6 ps fast
      - hand-off (route 5)
@@ -565,21 +567,26 @@ not yet repeated on route 6. An estimate rests on the SRAMs' typical-only views.
    * - Forwarded clocks' falling edge after their rising edge's latency, slow corner
      - 54.1 ps (``mac_clk``), 55.3 ps (``ldpc_clk``)
      - hand-off (route 5)
+   * - ``mac_clk`` and ``ldpc_clk`` at the pin's load used for the Liberty models (the
+       models' clock paths), func_25g, rising late and early, falling late
+     - ``mac_clk`` 393.5, 331.4 and 425.0 ps slow, 313.5, 265.6 and 334.9 ps typical,
+       270.6, 229.6 and 286.9 ps fast; ``ldpc_clk`` 394.3, 332.0 and 427.3 ps slow,
+       315.9, 267.7 and 338.5 ps typical, 273.9, 232.5 and 291.2 ps fast
+     - release 1.0, hand-off models
    * - Rate switch
-     - switches within the limit; 25G low phase at the mux output 486.7 ps against
-       500 ps on route 5; on route 6 every phase at least 501.3 ps with the slow SDF,
-       switches within 3.25 ``rx_clk12`` cycles
-     - route 6, rate-switch bench
+     - every core_clk phase at least 501.3 ps with the slow SDF and 501.5 ps with the
+       fast SDF (486.7 ps on route 5), switches within 3.19 ``rx_clk12`` cycles
+     - release 1.0, rate-switch bench
    * - Four-state reset
      - no control output unknown after reset, known from 2,511.7 ps
-     - route 6, reset bench
+     - release 1.0, reset bench
    * - Scan
      - 16 of 16 chains shift correctly, 3 lockup latches
-     - route 6, scan-shift bench
+     - release 1.0, scan-shift bench
    * - Power, typical corner, ``workload25``
-     - 73.42 mW, of which 54.3 mW in the SRAMs (estimate), 7.48 mW in the clock network and
+     - 73.41 mW, of which 54.33 mW in the SRAMs (estimate), 7.48 mW in the clock network and
        1.58 mW leakage
-     - signoff-4
+     - release 1.0
    * - Static IR drop from the M9 pins, typical corner
-     - VDD 1.87% (13.1 mV), limit 2.5% (estimate); 9.52% on route 5
-     - signoff-4
+     - VDD 1.87% (13.1 mV), VSS 1.28%, limit 2.5% (estimate); 9.52% on route 5
+     - release 1.0

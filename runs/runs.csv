@@ -31,3 +31,8 @@ cts-6,b168447,cts,func_25g,-1.0,-4.3,10.0,,,9952.6,58779,route-6.rst
 grt-6,b168447,grt,func_25g,-3.5,-3.5,0.9,0,,10073.8,59487,route-6.rst
 route-6,b168447,route,func_25g,0.1,0.0,-6.9,,0,10073.8,59487,route-6.rst
 eco-6,b168447,eco,func_25g,-4.35,-18.5,6.8,,0,10086.5,59658,route-6.rst
+cts-7,38bad39,cts,func_25g,-1.2,-6.1,10.0,,,9952.7,58781,route-7.rst
+grt-7,38bad39,grt,func_25g,-3.5,-3.5,0.9,0,,10073.8,59487,route-7.rst
+route-7,38bad39,route,func_25g,0.1,0.0,-6.9,,0,10073.8,59487,route-7.rst
+eco-7,3a62656,eco,func_25g,9.8,0.0,6.8,,0,10087.8,59661,route-7.rst
+signoff-release-1.0,eff7237,signoff,func_25g,9.779,0.0,1.272,,0,10088,59661,release-1.0.rst

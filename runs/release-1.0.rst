@@ -1,0 +1,135 @@
+Release 1.0: make signoff on the release build
+==============================================
+
+Release 1.0 is commit eff7237. Its database is route 7 (``runs/route-7.rst``), built from
+an empty build folder in a fresh clone.
+
+How the release was run
+-----------------------
+
+1. ``make route`` in a fresh clone of 38bad39 with an empty build folder: 08:15 to 09:21
+   UTC, 3,946 s.
+2. ``make -j4 signoff`` in that clone at ba100c4 (the new ECO stage): the ECO converged,
+   but its last copy went to the last session's own file (``runs/route-7.rst``), and fill
+   stopped with no ECO database. Fixed in 3a62656.
+3. ``make -j4 signoff`` in that clone at 3a62656, then eff7237: 10:36 to 11:57, 4,846 s.
+   The ECO ran again from the routed database (3,207 s), then fill, GDS, the hand-off
+   views, the clock report, the own checks and ``signoff run``. The pending list was pulled to eff7237
+   at 11:39, after ``signoff run`` had read it. That run gave SIGNOFF FAIL with 25 checks
+   passed: slack, clocks and electrical failed only on their pending rows
+   ("nothing fails under the pending row ... remove the row"), and lock was not applicable
+   in a clone outside the project's folder.
+4. ``make -j4 signoff`` at eff7237 in the project's own checkout, on the same build
+   folder: 11:57 to 12:19, 1,310 s. Every stage's input hash matched, so make ran no
+   stage again: only the parts of ``signoff`` ran (``signoff run``, clock report,
+   hand-off, the own checks). This is the release run below.
+5. ``signoff run signoff/bsync.toml --record --out build/signoff/record`` on the same
+   database renewed ``runs/signoff.csv``.
+
+Between 38bad39 and eff7237 only the ECO stage's scripts and settings and
+``signoff/pending`` changed, and every stage before the ECO kept its input hash. Building
+from an empty folder at eff7237 runs the same stages on the same inputs, but that exact
+sequence was not run in one command.
+
+Sign-off (step 4)
+-----------------
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 22 s
+   PASS  structure    7 of 7 items passed, 23 s
+   PASS  design       14 of 14 items passed, 38 s
+   PASS  bench        18 of 18 items passed, 40 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    13 of 13 items passed, 91 s
+   PASS  coverage     3 of 3 items passed, 92 s
+   PASS  placement    4 of 4 items passed, 158 s
+   PASS  equiv        6 of 6 items passed, 167 s
+   PASS  gatesim      24 of 24 items passed, 211 s
+   PASS  parasitics   3 of 3 items passed, 318 s
+   PASS  electrical   19 of 19 items passed, 318 s
+   PASS  corners      14 of 14 items passed, 320 s
+   PASS  slack        60 of 60 items passed, 321 s
+   PASS  grid         7 of 7 items passed, 361 s
+   PASS  lvs          7 of 7 items passed, 366 s
+   PASS  mutants      2 of 2 items passed, 422 s
+   PASS  macros       11 of 11 items passed, 462 s
+   PASS  power        5 of 5 items passed, 479 s
+   PASS  rtl          7 of 7 items passed, 512 s
+   PASS  drc          3 of 3 items passed, 602 s
+   PASS  ir           2 of 2 items passed, 660 s
+   PASS  constrained  26 of 26 items passed, 825 s
+   PASS  clocks       21 of 21 items passed, 826 s
+   PASS  exceptions   3 of 3 items passed, 826 s
+   PASS  sdc          32 of 32 items passed, 826 s
+   PASS  routing      6 of 6 items passed, 926 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS bsync: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   figures: bench_cycles=14544 bench_handoff_samples_per_cycle=25 bench_detect_latency_cy
+   cles=9 bench_handoff_latency_cycles=5 bench_lock_latency_cycles=705 synth_cells=51030 
+   die_area_um2=41263 core_area_um2=39424 cell_area_um2=10088 wire_length_um=4.0868e+05 p
+   ower_mw=73.414 period_ns=1 setup_slack_ns=0.009779 hold_slack_ns=0.001272 timed_endpoi
+   nts=72900 exceptions=24 excepted_endpoints=602 max_delays_ns=7.5
+
+From the report: setup +9.779 ps (func_25g, slow corner,
+``u_desc_fifo.read_ptr[0]_copy_reg`` to ``u_syndrome.u_columns.pending[12]_reg``), hold
++1.272 ps (scan_shift, fast corner, ``scan_in[13]`` to a correlator scan input); worst
+slew 0.260 ns at the slow corner against 0.32 ns, no pin over a limit; clock-pin slew
+50.9 ps at the typical corner against 60 ps; port-register spread 17.0 ps at the slow
+corner; IR drop 1.87% on VDD (13.1 mV) and 1.28% on VSS; power 73.41 mW at the typical
+corner (54.33 mW in the SRAMs, an estimate from their Liberty); DRC 0, router violations
+0, wire 408,684 um. Figures through an SRAM rest on its typical-only views and are
+estimates.
+
+Own checks (step 4, the same database and SPEF)
+-----------------------------------------------
+
+::
+
+   PASS command
+   FAIL clock-report (see build/signoff/clock-report.log)
+   PASS handoff
+   PASS check-xreset
+   PASS check-rate-switch
+   PASS check-scan-shift
+   PASS check-vt-share
+   PASS check-idle-power
+
+- clock report (``make clock-report``): FAIL. core_clk insertion 400.7 ps at the slow
+  corner against 350 ps (400.4 ps in func_12g5); typical 318.4 ps and fast 277.9 ps
+  pass. Skew 61.8, 46.6 and 40.6 ps (limit 80), port-register spread 17.1, 16.1 and
+  15.8 ps (limit 25), duty-cycle distortion 1.1, 0.7 and 0.8 ps (limit 2), slow, typical
+  and fast, func_25g; func_12g5 within 0.6 ps of these. The clock_report row of
+  ``signoff/pending`` gives the cause.
+- hand-off: PASS, every view read back (abstract LEF and the six Liberty models in fresh
+  OpenROAD sessions, the netlist, each mode's SDC in OpenSTA with the netlist and SPEF
+  with every endpoint constrained, the GDS in KLayout: 285.120 x 144.720 um, every pin
+  labelled).
+- four-state reset: PASS, outputs known from 2,511.7 ps in each of three reset orders;
+  both bad inputs failed as expected.
+- rate switch: PASS on the RTL and with the slow and the fast SDF, 10 of 10 offsets each;
+  every core_clk phase at least 501.3 ps (slow) and 501.5 ps (fast), switches within
+  3.19 and 3.12 rx_clk12 cycles; both bad inputs failed as expected.
+- scan shift: PASS, 11,546 of 11,546 scan flops on 16 chains, 3 lockup latches, chain
+  order compared with the reorder's list.
+- SLVT share: PASS, 1,487 of 59,661 cells (2.49%), limit 35%.
+- idle power: PASS, 2.568 mW of 19.142 mW at full load (13.41%), limit 15%.
+
+Record (step 5)
+---------------
+
+::
+
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS bsync: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run wrote this database's figures to ``runs/signoff.csv`` (setup_slack_ns 0.009779,
+hold_slack_ns 0.001272, cell_area_um2 10088, power_mw 73.414, wire_length_um 408684 and
+the rest); every other check passed, as in step 4.

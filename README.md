@@ -8,9 +8,9 @@ codeword. A pre-lock buffer of eight SRAM banks lets it replay a burst after a f
 start. The block is one flat level, `bsync`, on ASAP7 at 1,000 ps (SS, 0.63 V, 100 C),
 with eleven SRAM macros and three modes (`func_25g`, `func_12g5`, `scan_shift`).
 
-![bsync by unit, route 6](runs/units.png)
+![bsync by unit, release 1.0](runs/units.png)
 
-Route 6, cells by unit: search (correlator and detector) light green, syndrome brown,
+Release 1.0 (route 7), cells by unit: search (correlator and detector) light green, syndrome brown,
 window and pre-lock buffer channels green, burst control orange, status events teal,
 descriptor FIFO purple, register bridge cyan, AXI4-Lite slave red, rewind magenta,
 clocks and resets blue, clock tree and port logic grey. The eight banks stand along the
@@ -23,79 +23,92 @@ the design review with the test or run that covers each case.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not made. Sign-off run 4 on route 6
-(inside `make -j4 signoff`) gave SIGNOFF FAIL with 24 checks passed, ir failing only on its
-stale pending row. Run 5 on the same database, with `--record`, renewed `runs/signoff.csv`
-and gave SIGNOFF FAIL with 25 passed, record failing only on its stale pending row and
-slack, clocks and electrical open; both stale rows are gone, so what fails is on the
-pending list. The RTL took two changes after its freeze at f56da6a, each forced by a
-sign-off report (`u_rewind.x_keep[0]` as a constant, and the two-stage combining gate of the
-clock mux), both reviewed in the design review (CH-2, CH-3, CR-1 to CR-10). The figures
-below come from route 6, the final database of a build that started empty (record
-`runs/route-6.rst`, flow of commit b168447 with the ECO's second round taken by hand as
-described there). Each run is listed in `runs/runs.csv`.
+**Release 1.0 is commit eff7237.** `make -j4 signoff` on its database gave
+**SIGNOFF PASS** (29 checks passed, 5 not applicable), and the hand-off views, rate
+switch, reset, scan shift, SLVT share and idle-power checks pass. One project check
+fails: the clock report, with core_clk insertion of 400.7 ps at the slow corner against
+350 ps. The block is signed off by the sign-off command, but this target of the
+specification is missed, and it is still open with two attempts behind it
+(`signoff/pending`).
 
-![Routed and filled bsync, route 6](runs/route-6.png)
+The release database is route 7. It was built from an empty build folder in a fresh
+clone: `make route`, then `make -j4 signoff` with the new ECO stage. The sign-off run
+is the `make -j4 signoff` at eff7237 in this checkout, on the same build folder, where
+every stage's input hash matched and only the checks ran. `runs/release-1.0.rst` gives
+the sequence, the tool's summary lines, the own checks and the run times, and
+`runs/route-7.rst` the build. `runs/signoff.csv` was renewed with `--record` on that
+database. Each run is listed in `runs/runs.csv`.
 
-Closed on route 6:
+![Routed and filled bsync, release 1.0 (route 7)](runs/route-7.png)
+
+Closed on release 1.0:
+- Timing: setup +9.78 ps (func_25g, slow corner) and hold +1.27 ps (scan_shift, fast
+  corner), met in all three modes at every corner. The timing ECO on the routed database
+  converged in two rounds.
+- Electrical: no slew, capacitance or fanout miss; worst slew 0.260 ns against 0.32 ns.
+  The 25 misses of route 6 were on two nets that case analysis holds constant in every
+  mode (`scan_mode` and `scan_en`). The resizer does not repair a constant net, so the ECO
+  frees both ports for an electrical repair of the failing nets alone.
+- Clock-pin slew: 50.9 ps at the typical corner against 60 ps. It was 110.7 ps, at two
+  leaves reaching 40 um into bank channel 4, and each leaf now has a buffer at its far
+  group.
 - Function: bench 18 of 18, mutants 30 of 30 (18 of 20 in control), coverage 98.99% of
-  lines and 97.72% of branches, gate-level bench 24 of 24 on both netlists, RTL check
-  (the x_keep fix), equivalence, crossings, structure with the scan lockup latches.
-- Layout: LVS, parasitics, placement, power grid, macros, power; hold at every corner in
-  all three modes.
-- Clock mux duty cycle: distortion from the rate-clock pin to the mux output 1.0 ps at the
-  slow corner against 2 ps (16.5 ps on route 5).
-- Clock tree: skew 62.0 ps and port-register spread 17.2 ps at the slow corner, and
-  insertion at the typical and fast corners, within their limits.
-- Scan: chains reordered by clock leaf after the tree; the clock tree stage's hold buffers
-  fell from 5,562 to 2,657, and the final count from 62,552 to 59,658 cells.
-- Static IR drop: 1.87% on VDD (13.1 mV) against 2.5%, from 9.52% on route 5, with a denser M5, M8 and M9 grid derived from the shift tables' current density (`runs/ir-1.rst`).
-- Own checks: four-state reset (outputs known from 2,511.7 ps), rate switch on the RTL and with the slow SDF (every phase at least 501.3 ps), scan shift through all 16 chains with the lockup latches, SLVT share 2.49%, idle power 13.47% of full load; the hand-off views load back in OpenROAD, OpenSTA and KLayout.
+  lines and 97.72% of branches, gate-level bench 24 of 24 on both netlists, RTL check,
+  equivalence, crossings, structure.
+- Layout: DRC, LVS, routing, parasitics, placement, power grid, macros, power, and the
+  lock of the specification's limits.
+- Clock tree: skew 61.8 ps and port-register spread 17.1 ps at the slow corner; insertion
+  at the typical (318.4 ps) and fast (277.9 ps) corners; duty-cycle distortion at the mux
+  1.1 ps against 2 ps.
+- Static IR drop: 1.87% on VDD (13.1 mV) against 2.5%.
+- Own checks:
+  - four-state reset: outputs known from 2,511.7 ps
+  - rate switch: on the RTL and with the slow and fast SDF, every phase at least 501.3 ps
+  - scan shift: all 16 chains, 3 lockup latches
+  - SLVT share: 2.49%
+  - idle power: 13.41% of full load
+  - hand-off views: load back in OpenROAD, OpenSTA and KLayout
 
 Open (rows in `signoff/pending`):
-- Setup: func_25g -4.35 ps at 9 endpoints at the slow corner. The ECO's first round traded
-  hold for these, and its second round stopped (RSZ-0074); both causes are fixed in the
-  stage, which has not yet run end to end with the fixes.
-- Electrical: 25 slew misses, worst 0.515 ns, on the inverted scan_mode net to the clock
-  head and one scan_en net of a bank channel. The ECO's repair_design ran without
-  parasitic estimates and saw none of them.
-- Clock insertion at the slow corner: 400.6 ps against 350 ps, after two tree builds.
-- Mutants 94 and 108 change no output at the ports, only how long a datapath clock gate
-  stays open, and survive the top-level bench (the unit test catches both).
-- Size: 59,658 placed cells against the planned 50,000 at the lowest `CORR_TAPS`; the
-  plan now gives the measured size by unit and stage.
-- Clock-pin slew: 110.7 ps against 60 ps at the typical corner on 24 pins of bank channel 4.
+- Clock insertion at the slow corner: 400.7 ps against 350 ps, after two tree builds. The
+  next attempt needs a clock gate per channel group, an RTL change.
+- Mutants 94 and 108: they change no output at the ports, only how long a datapath clock
+  gate stays open, so they survive the top-level bench (the unit test catches both).
+- Size: 59,661 placed cells against the planned 50,000 at the lowest `CORR_TAPS`. The
+  plan gives the measured size by unit and stage; hold repair adds 4,125 cells.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Hand-off throughput | at least 25 samples a cycle | 25 | signoff-4 |
-| Detect, hand-off, lock latency | at most 10, 6 and 720 cycles | 9, 5 and 705 | signoff-4 |
-| Mutants caught | 85% all, 70% control | 30 of 30, 18 of 20 | signoff-4 |
-| Coverage | 90% lines and branches | 98.99% lines, 97.72% branches | signoff-4 |
-| Final cells | about 50,000 | 59,658 (plan corrected to the measured size) | signoff-4 |
-| Outline | die at most 41,263 um2 | 285.12 x 144.72 um, 41,262.6 um2 | signoff-4 |
-| Utilization | 52% at floorplan | 51.4% floorplan, 53.0% placed, 55.1% final | route 6, signoff-4 |
-| Setup, slow corner | 0 ps | func_25g -4.35 ps, 9 endpoints (open); func_12g5 and scan_shift met | signoff-4 |
-| Hold, every corner | 0 ps | met in all three modes | signoff-4 |
-| Slew | at most 0.32 ns | 25 pins over, worst 0.515 ns (open) | signoff-4 |
-| core_clk insertion | at most 350 ps | 400.6 ps slow (open), 325.4 ps typical, 288.2 ps fast | `make clock-report`, route 6 |
-| core_clk skew | at most 80 ps | 62.0 ps slow, 53.7 ps typical, 51.1 ps fast | `make clock-report`, route 6 |
-| Port-register spread | at most 25 ps | 17.2 ps slow, 16.2 ps typical, 15.9 ps fast | `make clock-report`, route 6 |
-| Duty-cycle distortion at the mux | at most 2 ps | 1.0 ps slow, 0.7 ps typical, 0.8 ps fast | `make clock-report`, route 6 |
-| Rate switch | at most 8 `rx_clk12` cycles, phases at least 500 ps | switches within 3.25 cycles; phases at least 501.3 ps with the slow SDF (486.7 ps on route 5) | `make check-rate-switch`, route 6 |
-| Four-state reset | no control output unknown after reset | final netlist known from 2,511.7 ps | `make check-xreset`, route 6 |
-| Scan chains | 16 chains shift correctly | 16 of 16, 3 lockup latches | `make check-scan-shift`, route 6 |
-| SLVT share | at most 35% of cells | 2.49% | `make check-vt-share`, route 6 |
-| Idle power | at most 15% of full load | 13.47% | `make check-idle-power`, route 6 |
-| IR drop | at most 2.5% | 1.87% VDD (13.1 mV) | signoff-4 |
-| DRC, LVS, routing | the command's rules | pass | signoff-4 |
-| Record | main figures within 2% of `runs/signoff.csv` | renewed from route 6 | signoff-5 |
-| Hand-off views | every view read back | pass | `make handoff`, route 6 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | release 1.0 |
+| Hand-off throughput | at least 25 samples a cycle | 25 | release 1.0 |
+| Detect, hand-off, lock latency | at most 10, 6 and 720 cycles | 9, 5 and 705 | release 1.0 |
+| Mutants caught | 85% all, 70% control | 30 of 30, 18 of 20 | release 1.0 |
+| Coverage | 90% lines and branches | 98.99% lines, 97.72% branches | release 1.0 |
+| Final cells | about 50,000 | 59,661 (plan corrected to the measured size) | release 1.0 |
+| Outline | die at most 41,263 um2 | 285.12 x 144.72 um, 41,262.6 um2 | release 1.0 |
+| Utilization | 52% at floorplan | 51.4% floorplan, 53.0% placed (route 6; route 7 the same), 55.1% final | release 1.0 |
+| Setup, slow corner | 0 ps | func_25g +9.78 ps; func_12g5 +175.8 ps; scan_shift +280.1 ps | release 1.0 |
+| Hold, every corner | 0 ps | +1.27 ps worst (scan_shift, fast) | release 1.0 |
+| Slew | at most 0.32 ns | 0 pins over, worst 0.260 ns | release 1.0 |
+| Clock-pin slew, typical | at most 60 ps | 50.9 ps | release 1.0 |
+| core_clk insertion | at most 350 ps | 400.7 ps slow (open), 318.4 ps typical, 277.9 ps fast | `make clock-report`, release 1.0 |
+| core_clk skew | at most 80 ps | 61.8 ps slow, 46.6 ps typical, 40.6 ps fast | `make clock-report`, release 1.0 |
+| Port-register spread | at most 25 ps | 17.1 ps slow, 16.1 ps typical, 15.8 ps fast | `make clock-report`, release 1.0 |
+| Duty-cycle distortion at the mux | at most 2 ps | 1.1 ps slow, 0.7 ps typical, 0.8 ps fast | `make clock-report`, release 1.0 |
+| Rate switch | at most 8 `rx_clk12` cycles, phases at least 500 ps | within 3.19 cycles; phases at least 501.3 ps (slow SDF) and 501.5 ps (fast SDF) | `make check-rate-switch`, release 1.0 |
+| Four-state reset | no control output unknown after reset | final netlist known from 2,511.7 ps | `make check-xreset`, release 1.0 |
+| Scan chains | 16 chains shift correctly | 16 of 16, 3 lockup latches | `make check-scan-shift`, release 1.0 |
+| SLVT share | at most 35% of cells | 2.49% | `make check-vt-share`, release 1.0 |
+| Idle power | at most 15% of full load | 13.41% | `make check-idle-power`, release 1.0 |
+| Power, typical corner | (reported) | 73.41 mW, 54.33 mW of it in the SRAMs (estimate) | release 1.0 |
+| IR drop | at most 2.5% | 1.87% VDD (13.1 mV), 1.28% VSS | release 1.0 |
+| DRC, LVS, routing | the command's rules | pass | release 1.0 |
+| Record | main figures within 2% of `runs/signoff.csv` | renewed from release 1.0 | `signoff run --record`, release 1.0 |
+| Hand-off views | every view read back | pass | `make handoff`, release 1.0 |
 
-signoff-4 is the `signoff run` inside `make -j4 signoff` on route 6, and signoff-5 the
-`signoff run --record` after it on the same database (`runs/route-6.rst`).
+release 1.0 is the `make -j4 signoff` at eff7237 on route 7 (`runs/release-1.0.rst`).
 The own checks ran on the same database and its SPEF. Figures through an SRAM rest on the
 SRAMs' typical-only views and are estimates.
 
@@ -116,7 +129,7 @@ its inputs changes.
 | --- | --- |
 | `tests/ci.sh` | The test command: sign-off lock, design, bench, mutants and coverage, model and unit tests, the RTL checks, the flow through global placement, early sign-off and the layout targets. It ends with `N passed, N failed`. `.ci/run` installs what it needs and calls it. |
 | `make synth`, `scan`, `floorplan`, `pdn`, `gpl`, `place` | Front of the flow, one checkpoint a stage under `build/bsync/`. |
-| `make cts`, `grt`, `route`, `eco`, `final` | Clock tree, global and detailed routing, the timing ECO on the routed database, fill, GDS and picture. |
+| `make cts`, `grt`, `route`, `eco`, `final` | Clock tree, global and detailed routing, the timing ECO on the routed database (rounds of electrical, setup and hold repair, each routing again only the nets it changed, until every mode meets every limit at each corner), fill, GDS and pictures. |
 | `make handoff` | Hand-off views in `build/bsync/handoff/`: GDS, abstract LEF, a Liberty model for each functional mode and corner, the netlist with and without physical cells, SPEF, the scan chain order and a standalone SDC for each mode, each read back as the chip would read it (OpenROAD, OpenSTA, KLayout); a view that does not load fails the target. |
 | `make -j4 signoff` | The whole flow, the sign-off command, the clock report, the hand-off views and the project's own checks on the final database; one PASS or FAIL line a part. |
 | `make check-layout` | Floorplan and scan targets on the placed design. |
