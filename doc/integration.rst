@@ -511,7 +511,8 @@ Measured figures
 ----------------
 
 Each figure names the run that gave it. release 1.0 is the ``make -j4 signoff`` at
-commit eff7237 on route 7 (sign-off, clock report, hand-off and the own checks);
+commit 1c0b4f3 from an empty build folder, whose database is route 7's (sign-off, clock
+report, hand-off and the own checks);
 route 5 is an earlier build. An estimate rests on the SRAMs' typical-only views.
 
 .. list-table::

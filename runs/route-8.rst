@@ -143,8 +143,12 @@ The sign-off command on route 8 (23 passed) failed on:
 - clocks: port skew of one bank channel register, 53.2 ps against 50 ps.
 - routing: two M7 spacing errors between a signal net and ``clknet_3_6_0_clk_in``.
 - rtl: 4,654 registers and the output ``s_axi_wready`` left unmatched with the RTL. The
-  synthesis netlist is the same file as at release 1.0, where this check passed; the
-  cause was not looked into.
+  synthesis netlist is the same file as at release 1.0, where this check passed, and the
+  final netlists of routes 7 and 8 hold the same 11,571 register names. The command's RTL
+  side differed: it counted 11,670 registers on route 8 against 11,728 in release 1.0's
+  run, and its folder held two reads of the RTL (one as read, one after optimisation)
+  where release 1.0's held one. Why the command read the RTL differently was not looked
+  into.
 - record: the figures moved from ``runs/signoff.csv``.
 
 The project's own checks on route 8: reset, rate switch, scan shift, SLVT share,

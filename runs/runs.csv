@@ -42,3 +42,4 @@ route-8,0dda4a6,route,func_25g,21.1,0.0,-5.0,,0,10120.2,59646,route-8.rst
 eco-8,0dda4a6,eco,func_25g,6.6,0.0,7.1,,0,10121.4,59651,route-8.rst
 signoff-route-8,0dda4a6,signoff,func_25g,6.55,,-8.47,,,10135.1,59838,route-8.rst
 signoff-719f68d,719f68d,signoff,func_25g,9.779,0.0,1.272,,0,10088,59661,release-1.0.rst
+signoff-e2e-1c0b4f3,1c0b4f3,signoff,func_25g,9.779,0.0,1.272,0,0,10088,59661,release-1.0.rst

@@ -23,9 +23,10 @@ the design review with the test or run that covers each case.
 
 ## Status
 
-**Release 1.0 is commit eff7237.** `make -j4 signoff` on its database gave
-**SIGNOFF PASS** (29 checks passed, 5 not applicable), and the hand-off views, rate
-switch, reset, scan shift, SLVT share and idle-power checks pass. One project check
+**Release 1.0 is commit 1c0b4f3.** One `make -j4 signoff` at that commit, in this
+checkout with an empty build folder, built the block from synthesis to the filled GDS in
+3 h 19 min and gave **SIGNOFF PASS** (29 checks passed, 5 not applicable), and the
+hand-off views, rate switch, reset, scan shift, SLVT share and idle-power checks pass. One project check
 fails: the clock report, with core_clk insertion of 400.7 ps at the slow corner against
 350 ps. The block is signed off by the sign-off command, but this target of the
 specification is missed after three builds of the clock tree, and it stands in
@@ -38,15 +39,16 @@ hub's output 11.8 ps earlier) and to the input branch (66 ps of wire on one net)
 global-route result of a copy of the input branch's root gate that a fourth build would
 take up.
 
-The release database is route 7. It was built from an empty build folder in a fresh
-clone: `make route`, then `make -j4 signoff` with the new ECO stage. The sign-off run
-is the `make -j4 signoff` at eff7237 in this checkout, on the same build folder, where
-every stage's input hash matched and only the checks ran. `runs/release-1.0.rst` gives
-the sequence, the tool's summary lines, the own checks and the run times, and
-`runs/route-7.rst` the build. `runs/signoff.csv` was renewed with `--record` on that
-database. At 719f68d, whose flow is release 1.0's, `make -j4 signoff` on the same
-database ran only the checks and gave SIGNOFF PASS (29 passed) and the same figures
-again (`runs/release-1.0.rst`, step 6). Each run is listed in `runs/runs.csv`.
+The release database is route 7's: the end-to-end run at 1c0b4f3 (23 December, 19:37 to
+22:57 UTC) rebuilt it stage by stage with route 7's figures at every stage and the same
+sign-off figures to the last digit. Route 7 had first been built and signed off in steps
+at eff7237, whose flow files are 1c0b4f3's apart from the idle-power check (which now
+also runs on mutants 94 and 108) and `signoff/pending`. `runs/release-1.0.rst` gives the
+end-to-end run's stage times, the tool's summary lines and the own checks, and the
+earlier runs on route 7; `runs/route-7.rst` gives the build. `runs/signoff.csv` was
+renewed with `--record` on the end-to-end run's database. `make` ends with exit status 2
+on that run because the clock report fails, as the open row below says. Each run is
+listed in `runs/runs.csv`.
 
 ![Routed and filled bsync, release 1.0 (route 7)](runs/route-7.png)
 
@@ -64,8 +66,7 @@ Closed on release 1.0:
 - Mutants 94 and 108 of the command's draw, which only hold the search or the input root
   gate open and change nothing at the ports that the interface fixes, fail the
   idle-power check in their netlist form: 33.77% and 37.65% of full load against 15%
-  (`make -j4 signoff` at 719f68d on release 1.0's database, `runs/release-1.0.rst`,
-  step 6). By the RTL, the only other thing
+  (release 1.0's end-to-end run, `runs/release-1.0.rst`). By the RTL, the only other thing
   they change is how soon a window whose start has passed opens, inside the four cycles
   the interface allows. The command's mutants check counts them as survivors of the
   bench, within its bar.
@@ -118,15 +119,16 @@ Against the plan:
 | Four-state reset | no control output unknown after reset | final netlist known from 2,511.7 ps | `make check-xreset`, release 1.0 |
 | Scan chains | 16 chains shift correctly | 16 of 16, 3 lockup latches | `make check-scan-shift`, release 1.0 |
 | SLVT share | at most 35% of cells | 2.49% | `make check-vt-share`, release 1.0 |
-| Idle power | at most 15% of full load | 13.41%; mutants 94 and 108 in netlist form 33.77% and 37.65% (caught) | `make check-idle-power`, release 1.0; the mutants at 719f68d on its database |
+| Idle power | at most 15% of full load | 13.41%; mutants 94 and 108 in netlist form 33.77% and 37.65% (caught) | `make check-idle-power`, release 1.0 |
 | Power, typical corner | (reported) | 73.41 mW, 54.33 mW of it in the SRAMs (estimate) | release 1.0 |
 | IR drop | at most 2.5% | 1.87% VDD (13.1 mV), 1.28% VSS | release 1.0 |
 | DRC, LVS, routing | the command's rules | pass | release 1.0 |
-| Record | main figures within 2% of `runs/signoff.csv` | renewed from release 1.0 | `signoff run --record`, release 1.0 |
+| Record | main figures within 2% of `runs/signoff.csv` | renewed from release 1.0's database at 1c0b4f3 | `signoff run --record`, release 1.0 |
 | Hand-off views | every view read back | pass | `make handoff`, release 1.0 |
 
-release 1.0 is the `make -j4 signoff` at eff7237 on route 7 (`runs/release-1.0.rst`).
-The own checks ran on the same database and its SPEF. Figures through an SRAM rest on the
+release 1.0 is the `make -j4 signoff` at 1c0b4f3 from an empty build folder, whose
+database is route 7's (`runs/release-1.0.rst`). The own checks ran on the same database
+and its SPEF. Figures through an SRAM rest on the
 SRAMs' typical-only views and are estimates.
 
 ## Tools
