@@ -131,6 +131,25 @@ Own checks (the end-to-end run, the final database and its SPEF)
 - idle power: PASS, 2.568 mW of 19.142 mW at full load (13.41%), limit 15%; the bad input
   (82.30%) and mutants 94 (33.77%) and 108 (37.65%) in netlist form failed as they must.
 
+- floorplan and scan targets (``make check-layout``, run by hand on the end-to-end run's
+  placed database after the run): PASS, 14 of 14 (utilization 51.4% at the floorplan,
+  outline, macros, bank row, search region, shift tables, keep-out, pin sides, rate-clock
+  pins, signal and supply layers, 16 scan chains of 721 to 725 flops holding all 11,546
+  scan flops).
+
+Record (the end-to-end run's database)
+--------------------------------------
+
+``signoff run signoff/bsync.toml --record --out build/signoff/record`` at 1c0b4f3 on the
+end-to-end run's database, started right after it: 22:57 to 23:16 UTC, 1,131 s. While it
+ran, only documents and ``runs/`` were edited in the checkout (commit d0fc1c5)::
+
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS bsync: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The file it wrote is byte for byte the ``runs/signoff.csv`` that release 1.0's step 5
+below had written, so the commit holds no change to it.
+
 Earlier runs on route 7
 -----------------------
 
