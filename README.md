@@ -91,6 +91,16 @@ Open (the row in `signoff/pending`):
 - Clock insertion at the slow corner: 400.7 ps against 350 ps, missed after three tree
   builds (423.5, 400.7 and 438.7 ps at the slow corner); typical and fast pass.
 
+Weaknesses seen on the third tree build (route 8, set aside) and not followed up
+(`runs/route-8.rst`):
+- The ECO's own timing did not find two hold misses that the sign-off command found
+  there: -8.5 ps in scan_shift at the forwarded-clock output pins, and -3.8 ps at the
+  fast corner from `phy_data[18]` to a bank channel register. On release 1.0 the sign-off
+  command finds no hold miss.
+- The command's rtl check failed there with the same synthesis netlist, its RTL read
+  differing from release 1.0's; the cause was not looked into. It passes on release 1.0's
+  end-to-end run.
+
 Against the plan:
 - Size: 59,661 placed cells against the planned 50,000 at the lowest `CORR_TAPS`. The
   plan gives the measured size by unit and stage; hold repair adds 4,125 cells.
