@@ -461,3 +461,89 @@ gate is sound in function and meets the duty-cycle budget only with little load 
 its stages; it should go into the next full run with the first stage SLVT (CR-1), the
 head fix of CR-5 and the insertion cost of CR-4 counted in the tree's budget, and DR-7
 stays open until that run's clock report and SDF simulation pass.
+
+Review of the second clock plan
+-------------------------------
+
+Release 1.0 missed the insertion target at the slow corner (400.7 ps against 350 ps, DR-6),
+so the clock distribution was planned again (plan, Clock tree and Port registers), with
+the root gates placed where their registers are and a budget by stage in place of DR-6's.
+The new plan was checked against the requirements and against the stage tables of routes
+7 and 8, measured at the slow corner on extracted parasitics, for faults in its budgets in
+every mode and corner. None of the covers below has been run yet. Each is to be run on the
+release 1.1 build and recorded in its run record, and until then every row stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 28 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-14
+     - The root gate's stage was budgeted at a single load. Route 7's root gates, ICGx4,
+       took 33.1 to 38.8 ps driving one buffer about 60 um away (about 8 fF). Driving
+       eight BUFx24 inputs (18.8 fF) and about 130 um of wire, some 32 fF, an ICGx4 takes
+       54.2 ps in the cell with 85 ps of output slew (the kit's SLVT table at the slow
+       corner), 62 to 70 ps with its net, and its slew slows every branch buffer behind
+       it. A budget taken at a single load leaves all of that out.
+     - Serious
+     - The gate is an ICGx8DC SLVT or larger (32.0 ps in the cell and 44 ps of slew at
+       32 fF), budgeted at 45 ps with its net, and every stage budget is derived from a
+       stage measured on route 7 or route 8.
+     - The stage table of the new tree at the tree stage, at the global route and on the
+       extracted database, against the budget (run record of release 1.1)
+     - to be run by release 1.1
+   * - DR-15
+     - The trunk assumed faster spine stages than any measured. Three stages of 90 um
+       within 110 ps need 36.7 ps each, while the BUFx24 stages measured with their wire
+       and taps took 38.5 to 49.7 ps (route 7's hub, route 8's trunk driver), so three
+       stages come to 116 to 149 ps.
+     - Serious
+     - Two spine stages of about 125 um on M6 and M7, budgeted at 105 ps from route 8's
+       49.7 ps for 147 um. The west gates then lead the east ones by about 50 ps, not 80.
+     - The same stage table (run record of release 1.1)
+     - to be run by release 1.1
+   * - DR-16
+     - In ``scan_shift`` the ``mac_clk`` and ``ldpc_clk`` pins are outputs whose hold
+       counts from the mean ``scan_clk`` arrival at the registers, so each pin must arrive
+       at least the 8 ps of hold uncertainty after that mean. Route 8 took both from the
+       ungated branch's first level and failed output hold in ``scan_shift`` by 8.5 ps. A
+       two-level limit under every gate repeats that structure, and the first plan allowed
+       delay only for skew and the port window.
+     - Serious
+     - Both forwarded clocks leave the tree at leaf-level buffers, and each pin arrives at
+       least 18 ps after the mean clock arrival over all registers (8 ps of hold
+       uncertainty and 10 ps of margin) at every corner, in ``scan_shift`` as in the
+       functional modes. Delay is allowed ahead of these pins.
+     - Sign-off output hold in ``scan_shift`` at the slow and fast corners (slack check),
+       and the clock report's forwarded-clock margins for both pins (``make
+       clock-report``), on the release 1.1 database
+     - to be run by release 1.1
+   * - DR-17
+     - The port-register guard used the wrong mean. The command's port budgets and
+       port-register window count from the mean clock arrival over all of the clock's
+       registers, while the project's script measured each port register against the
+       mean over the port registers. Route 8 passed the script at 19.2 ps and failed the
+       command's clocks check at 53.2 ps against 50 ps, and the new tree's early west
+       branches move the all-register mean further from the ``ldpc`` registers.
+     - Serious
+     - Every ``phy``, ``mac`` and ``ldpc`` port register is held within 25 ps of the mean
+       over all ``core_clk`` registers at every corner, the clock report measures it that
+       way, and the rule for adding delay is keyed to it.
+     - The clock report (``make clock-report``) and sign-off's clocks check, on the same
+       release 1.1 database
+     - to be run by release 1.1
+   * - DR-18
+     - The plan's PHY input hold margin of 7 ps (40 ps less 25 ps less 8 ps at 25G) was
+       taken against the mean over the port registers, not the all-register mean from
+       which the input delay counts.
+     - Minor
+     - The margin is derived against the all-register mean (plan, Port registers): 7 ps
+       at 25G and 47 ps at 12.5G before the register's own hold time at the fast corner.
+     - Sign-off input hold at the fast corner in ``func_25g`` and ``func_12g5`` (slack
+       check), on the release 1.1 database
+     - to be run by release 1.1

@@ -475,12 +475,15 @@ Clock tree
 ----------
 
 Both rate clocks enter on the west edge, level with the top of the bank row, and the
-glitch-free mux sits beside the pins. One trunk runs east from the mux along the top of the
-banks, and the nine root gates and the ungated branch hang from it. Each bank's clock pin is
-at the top of its pin edge, so the bank clocks lie along the trunk. ``mac_clk`` and
-``ldpc_clk`` leave the ungated branch near the north and east edges. ``aclk`` has a small
-tree of its own, and ``scan_clk`` is the mux's third gated input, so no separate scan mux
-sits in the ``core_clk`` path.
+glitch-free mux sits beside the pins. A spine of two buffer stages runs east from the mux
+along the top of the banks. The root gates are placed where their registers are, one per
+region at the centroid of that region's sinks, and each takes its clock from the spine net
+that passes it. Under each gate there are at most two buffer levels, a branch level and a
+leaf level. Each bank's clock pin is at the top of its pin edge, so the bank clocks lie
+close to the spine. ``mac_clk`` and ``ldpc_clk`` leave the ungated branch at leaf-level
+buffers near the north and east edges. ``aclk`` has a small tree of its own, and
+``scan_clk`` is the mux's third gated input, so no separate scan mux sits in the
+``core_clk`` path.
 
 The two functional modes share the tree from the combining gate on. The rate paths differ
 only in their pin buffer and side gate, which are the same cells with matched wires, so a
@@ -490,63 +493,146 @@ command counts only one level's registers and no SRAM clock pin.
 
 The targets are 350 ps of insertion delay from the rate-clock pin to every ``core_clk``
 register and SRAM clock pin, and 80 ps of skew among them. The far sinks lie in the
-north-east corner, 270 um east of the clock pins and 51 um north, so about 320 um of wire
-leads to them. We plan the insertion by stage.
+north-east corner, 270 um east of the clock pins and 51 um north.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+The first tree put every root gate in one row at the centroid of all sinks, so each gate's
+branch spanned its whole unit. Release 1.0 (route 7) measured 400.7 ps at the slow corner.
+Its input branch, at the west edge and in the four bank channels, needed four buffer levels
+under its gate (188.4 ps below the gate), and balancing then padded the other branches up
+to it. We now place the gates where their registers are and plan the insertion by stage.
+Every budget below comes from a stage measured at the slow corner on the extracted
+parasitics of route 7 or route 8, in the stage tables of those runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 60 25
+   :widths: 14 38 34 14
 
    * - Stage
      - Contents
+     - Measured stage
      - Budget (ps)
    * - Head
-     - Pin buffer, side gate, combining gate (two NOR3) and root gate, all SLVT but the
-       first NOR3
-     - 130
-   * - Trunk
-     - About 320 um on M7 at double width and spacing, with its repeaters
+     - Pin buffer, side gate and combining gate (two NOR3), unchanged
+     - Pin to mux output, 76.8 ps on route 7 and 76.9 ps on route 8
+     - 77
+   * - Spine
+     - Two BUFx24 SLVT stages of about 125 um each on M6 and M7, with the gates tapped
+       from their nets
+     - Route 8's trunk driver and 147 um of spine on M6 and M7, 49.7 ps. Route 7's hub
+       driving 13 loads over 178 um, 38.5 to 50.0 ps
      - 105
-   * - Leaves
-     - Local buffers to the registers and SRAM clock pins
-     - 70
+   * - Gate
+     - One ICGx8DC SLVT or larger per region at its sinks' centroid, with its net to the
+       branch buffers
+     - Route 7's ICGx4 root gates driving one buffer about 60 um away, 33.1 to 38.8 ps
+     - 45
+   * - Below the gate
+     - A branch level and a leaf level, on the signal layers
+     - Route 7's latest path, 36.3 to 39.8 ps for each buffer level
+     - 88
    * - Total
      -
-     - 305
+     -
+     - 315
 
-The 45 ps left under 350 covers the 5% derate (15 ps on 305) and the spread between
-corners. The first estimate, with five head cells and an M5 trunk, came to 400 to 470 ps
-(design review, DR-6). Taking the scan mux out of the path removed one head cell, and SLVT
-brings the other four to about 130 ps. M7 has 12.5 ohm/um against 19 on M5, and at double
-width about a third of the M5 wire's resistance per micron, which brings the trunk from
-140 to 155 ps down to its budget.
+The head is not changed, so its budget is what both routes measured from the pin to the
+mux output.
 
-Skew is held by balancing the branches. The ungated branch carries a buffer matched to a root gate's
-delay, so burst control, the timebase and the bridge's core side see the same insertion as
-the gated units. Each bank is clocked no later than its channel registers. The SRAM model
-asks for 50 ps of hold on every input, and a bank clocked after its registers would need
-that much more delay on each of its 110 switching inputs. That hold figure comes from the
-typical-only model, so the buffer counts that follow from it are estimates.
+The spine was 57.4 ps in route 7's trunk driver, whose 147 um of wire lay on M4 and took
+26.9 ps. Route 8 put the same spine on M6 and M7, and the driver and its wire came to
+49.7 ps (31.1 ps in the cell and 18.6 ps in the wire). A stage of 125 um is shorter than
+that, but the second stage also carries the gates' taps. The nearest measured stage with
+taps is route 7's hub, a BUFx24 driving 13 loads over 178 um, which took 38.5 ps to the
+latest sink's gate and 50.0 ps at most. We budget each stage at 52.5 ps, so the far east
+gate's clock pin is reached 105 ps after the mux output. The west gates are tapped from the
+first stage's net, about 50 ps ahead of the east ones, and their branches carry that delay.
+This costs cells but not insertion.
+
+On route 7 each root gate was an ICGx4 driving one buffer about 60 um away, about 8 fF,
+and took 33.1 to 38.8 ps with its net. The two gates that the stage table details took
+25.4 and 28.5 ps in the cell and 7.8 and 6.7 ps in the wire. The kit's SLVT table at the slow corner gives 27.7 ps for that load at 30 ps of
+input slew, which agrees with the cell figures. A gate that drives about eight branch
+buffers itself sees eight BUFx24 inputs (18.8 fF) and about 130 um of wire, some 32 fF in
+all. From the same table an ICGx4 then takes 54.2 ps with 85 ps of output slew, which also
+slows every branch buffer behind it, and an ICGx8DC takes 32.0 ps with 44 ps of slew. We
+allow about 13 ps for the 130 um net, against 6.7 and 7.8 ps on route 7's 60 um gate nets,
+so the gate's budget is 45 ps.
+
+Route 7's latest path went through three branch levels and a leaf under its gate, at 36.3,
+39.2, 39.8 and 39.0 ps, each a BUFx24 with a net of 42 to 79 um on the signal layers. Two
+levels at 44 ps each give 88 ps and leave about 4 ps a level for leaves that spread wider.
+The same path's third branch level drove 12 leaves and its leaf 31 sinks, so a gate driving
+about eight branch buffers of twelve leaves of thirty sinks serves up to about 2,900 sinks.
+A unit whose registers span more than about 100 um gets one gate per region, each with the
+unit's enable and test enable. The input branch therefore gets one gate at the west edge
+and one per bank channel, and the syndrome and search branches as many as their spread and
+the two-level limit need. Only the spine's two nets take M6 and M7. Branch and leaf nets
+stay on the signal layers, because on route 8 the input branch's two nets above its leaves,
+with 17 and 20 pins on M6 and M7 alone, took 24.2 and 66.0 ps of wire through their via
+stacks.
+
+The total is 315 ps, 35 ps under the specification's 350 ps. The 35 ps is kept for stages
+that come out longer than the ones they were derived from (design review, DR-14 and DR-15).
+The stage table of every build, at the tree stage, at the global route and on the extracted
+database, is compared with this budget, and the next change is made at the stage that is
+over it.
+
+Where delay may go
+~~~~~~~~~~~~~~~~~~
+
+No delay buffer goes on the path of the latest sink. Delay is added only where one of three
+targets needs it, and each is measured at every corner in both functional modes:
+
+- Skew. No sink may be more than 65 ps ahead of the latest, which is the specification's
+  80 ps less 15 ps for the spread between corners.
+- The port-register window, below.
+- The forwarded-clock margin, below.
+
+Each bank is clocked no later than its channel registers. The SRAM model asks for 50 ps of
+hold on every input, and a bank clocked after its registers would need that much more delay
+on each of its 110 switching inputs. That hold figure comes from the typical-only model, so
+the buffer counts that follow from it are estimates.
 
 Port registers
 --------------
 
 The command checks the clock arrival at every register on a port path against the mean
-arrival over those registers, and every one must lie within 5% of the period of that mean,
-50 ps at 25G and 100 ps at 12.5G. We hold the ``phy``, ``mac`` and ``ldpc`` port registers within
-25 ps of their mean at every corner, which leaves half the window for the way the corners
-pull branches apart.
+clock arrival over all registers of that clock, and every one must lie within 5% of the
+period of that mean, 50 ps at 25G and 100 ps at 12.5G. The port budgets in the constraints
+count from the same mean. We hold every ``phy``, ``mac`` and ``ldpc`` port register within
+25 ps of the mean clock arrival over all ``core_clk`` registers, at every corner, which
+leaves half the window for the way the corners pull branches apart. The mean over the port
+registers alone is not the reference. Route 8 kept its port registers within 19.2 ps of
+their own mean, while the command failed one bank channel register at 53.2 ps against
+50 ps. The early west branches of this tree move the all-register mean further from the
+``ldpc`` registers at the east edge (design review, DR-17).
 
-The 80 ps skew target alone does not keep them inside. Suppose the 100 ``phy`` registers
-and the 95 or so ``mac`` registers are clocked at 0 ps and the 110 ``ldpc`` registers at
-80 ps. The mean is then 29 ps, and the ``ldpc`` registers sit 51 ps from it, outside the
-window at 25G although the skew is met. The ``ldpc`` registers are the ones at risk, at the
-far end of the trunk from the ``phy`` registers.
+The 80 ps skew target alone does not keep them inside. If most registers are clocked near
+0 ps and the ``ldpc`` registers 80 ps later, the mean lies near 0 ps and the ``ldpc``
+registers 80 ps from it, outside the window at 25G although the skew is met.
 
-The 25 ps also bounds the input hold margin on the west edge. The PHY's data may change
-40 ps after the mean arrival, so a ``phy`` register clocked 25 ps late keeps 15 ps, less the
-8 ps of hold uncertainty, before its own hold time, and the pin buffer and wire provide the
-rest. The project's port-register script reports the spread at every corner.
+``mac_clk`` and ``ldpc_clk`` leave the tree at leaf-level buffers, so they reach their pins
+about when the registers see ``core_clk``. In ``scan_shift`` both pins are outputs like the
+others, with a minimum output delay of 0 against the mean ``scan_clk`` arrival, so each pin
+must arrive at least the 8 ps of hold uncertainty after that mean. Each pin's arrival is
+held at least 18 ps after the mean clock arrival over all registers, 8 ps of hold
+uncertainty and 10 ps of margin, at every corner in the functional modes and in
+``scan_shift``, and delay may be added ahead of the pins for it. Route 8 took both clocks
+from the ungated branch's first level and failed output hold in ``scan_shift`` by 8.5 ps
+(design review, DR-16).
+
+The 25 ps also bounds the hold margin on the west edge. The PHY input minimum delay counts
+from the mean clock arrival over all ``core_clk`` registers. It is 40 ps at 25G and 80 ps at
+12.5G, and the hold uncertainty is 8 ps in both modes. At 25G a ``phy`` register clocked
+25 ps after the mean sees its data change 15 ps after its own clock edge, which leaves 7 ps
+over the uncertainty before its own hold time at the fast corner. The pin buffer, the input
+wire and any hold buffer provide the rest. At 12.5G the same register keeps 47 ps. In
+``scan_shift`` the phy pins have a minimum input delay of 0 against the mean ``scan_clk``
+arrival, so there the data path alone covers the register's lateness and the uncertainty
+(design review, DR-18).
 
 Floorplan
 ---------
