@@ -142,9 +142,10 @@ $(FINAL_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).odb
 
 final: $(FINAL_DIR)/$(DESIGN_NAME).odb
 
-# core_clk skew and insertion, and port-register spread, one corner a session
+# core_clk skew and insertion, port registers and forwarded clocks against
+# the register mean, one corner a session
 # CLOCK_ODB and CLOCK_SPEF name another database, and CLOCK_SKEW_PS,
-# CLOCK_INSERTION_PS and PORT_SPREAD_PS tighten the limits.
+# CLOCK_INSERTION_PS, PORT_OFFSET_PS and FORWARDED_CLOCK_PS set the limits.
 CLOCK_ODB     ?= $(FINAL_DIR)/$(DESIGN_NAME).odb
 CLOCK_SPEF    ?= $(if $(filter $(FINAL_DIR)/%,$(CLOCK_ODB)),$(FINAL_DIR)/$(DESIGN_NAME).spef)
 CLOCK_CORNERS ?= slow typical fast

@@ -1,4 +1,4 @@
-# core_clk skew, insertion delay and port-register spread of bsync at one corner (openroad flow/clock_report.tcl)
+# core_clk skew, insertion delay, port registers and forwarded clocks of bsync at one corner (openroad flow/clock_report.tcl)
 #
 # CLOCK_ODB is the database, CLOCK_CORNER its corner (slow, fast or typical)
 # and CLOCK_SPEF an optional parasitics file. Each figure prints one line, and
@@ -8,25 +8,29 @@
 set corner $::env(CLOCK_CORNER)
 set limit_skew [expr {[info exists ::env(CLOCK_SKEW_PS)] ? $::env(CLOCK_SKEW_PS) : 80.0}]
 set limit_insertion [expr {[info exists ::env(CLOCK_INSERTION_PS)] ? $::env(CLOCK_INSERTION_PS) : 350.0}]
-set limit_spread [expr {[info exists ::env(PORT_SPREAD_PS)] ? $::env(PORT_SPREAD_PS) : 25.0}]
+set limit_offset [expr {[info exists ::env(PORT_OFFSET_PS)] ? $::env(PORT_OFFSET_PS) : 25.0}]
+set limit_forwarded [expr {[info exists ::env(FORWARDED_CLOCK_PS)] ? $::env(FORWARDED_CLOCK_PS) : 18.0}]
 set limit_duty [expr {[info exists ::env(CLOCK_DUTY_PS)] ? $::env(CLOCK_DUTY_PS) : 2.0}]
 
+# One figure line: a value over its limit fails, or under it for a minimum
 set failures 0
-proc figure {name value limit unit detail} {
+proc figure {name value limit unit detail {bound max}} {
   if {$value eq ""} {
     puts "FAIL $name: not measured ($detail)"
     incr ::failures
-  } elseif {$value > $limit} {
-    puts [format "FAIL %s: %.1f %s, limit %.1f (%s)" $name $value $unit $limit $detail]
+    return
+  }
+  set missed [expr {$bound eq "max" ? $value > $limit : $value < $limit}]
+  set words [expr {$bound eq "max" ? "limit" : "at least"}]
+  puts [format "%s %s: %.1f %s, %s %.1f (%s)" [expr {$missed ? "FAIL" : "PASS"}] $name $value $unit $words $limit $detail]
+  if {$missed} {
     incr ::failures
-  } else {
-    puts [format "PASS %s: %.1f %s, limit %.1f (%s)" $name $value $unit $limit $detail]
   }
 }
 
 read_db $::env(CLOCK_ODB)
 set block [ord::get_db_block]
-set ::env(STAGE_SCENES) [list func_25g:$corner func_12g5:$corner]
+set ::env(STAGE_SCENES) [list func_25g:$corner func_12g5:$corner scan_shift:$corner]
 set ::clock_tree_built 1
 source [file dirname [info script]]/scenes.tcl
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
@@ -42,72 +46,110 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 sta::worst_slack_cmd max
 
 # Clock arrival at a pin in one scene, in ps from the clock's edge at its
-# source: the late (max) or early (min) arrival of the given edge, not
-# inverted on the way.
+# source: the late (max) or early (min) arrival of that source edge. Both
+# transitions at the pin are searched, because a few rate-clock registers
+# see scan_clk inverted in shift.
 proc arrival {pin scene clock edge side} {
   set vertex [lindex [$pin vertices] 0]
   set mark [expr {$edge eq "rise" ? "^" : "v"}]
   set edge_time [[sta::find_clock $clock] time $edge]
   set found ""
-  set paths [$vertex path_iterator $edge $side]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> tag_scene tag_clock tag_mark]} continue
-    if {$tag_scene ne $scene || $tag_clock ne $clock || $tag_mark ne $mark} continue
-    set time [expr {([$path arrival] - $edge_time) * 1e12}]
-    if {$found eq "" || ($side eq "max" && $time > $found) || ($side eq "min" && $time < $found)} {
-      set found $time
+  foreach transition {rise fall} {
+    set paths [$vertex path_iterator $transition $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> tag_scene tag_clock tag_mark]} continue
+      if {$tag_scene ne $scene || $tag_clock ne $clock || $tag_mark ne $mark} continue
+      set time [expr {([$path arrival] - $edge_time) * 1e12}]
+      if {$found eq "" || ($side eq "max" && $time > $found) || ($side eq "min" && $time < $found)} {
+        set found $time
+      }
     }
+    $paths finish
   }
-  $paths finish
   return $found
 }
 
-foreach mode {func_25g func_12g5} {
+# Sinks of a clock: register clock pins, and SRAM clock pins for core_clk
+# Each sink is marked for the register mean, the reference of the command's
+# port budgets and port-register window. SRAM clock pins and clock gates are
+# left out of that mean, as the command counts registers alone.
+proc clock_sinks {clock} {
+  set sinks {}
+  foreach edge {rise fall} {
+    foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
+      set cell [get_property [get_cells -of_objects $pin] ref_name]
+      set register [expr {![string match ICG* $cell] && ![[[ord::get_db] findMaster $cell] isBlock]}]
+      lappend sinks $pin $edge $register
+    }
+  }
+  if {$clock eq "core_clk"} {
+    foreach inst [$::block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        lappend sinks [get_pins [$inst getName]/clk] rise 0
+      }
+    }
+  }
+  return $sinks
+}
+
+foreach mode {func_25g func_12g5 scan_shift} {
   set scene ${mode}_$corner
   set_mode $mode
   sta::set_cmd_scene [sta::find_scene $scene]
-  if {[get_clocks -quiet core_clk] eq "" || ![[sta::find_clock core_clk] is_propagated]} {
-    figure "$mode $corner core_clk" "" 0 ps "no propagated core_clk"
+  set clock [expr {$mode eq "scan_shift" ? "scan_clk" : "core_clk"}]
+  if {[get_clocks -quiet $clock] eq "" || ![[sta::find_clock $clock] is_propagated]} {
+    figure "$mode $corner $clock" "" 0 ps "no propagated $clock"
     continue
-  }
-
-  # Sinks: every register clock pin and every SRAM clock pin
-  set sinks {}
-  foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
-    lappend sinks $pin rise
-  }
-  foreach pin [all_registers -fall_clock core_clk -edge_triggered -clock_pins] {
-    lappend sinks $pin fall
-  }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend sinks [get_pins [$inst getName]/clk] rise
-    }
   }
 
   set late {}
   set middle {}
+  set registers {}
   set unmeasured {}
-  foreach {pin edge} $sinks {
+  foreach {pin edge register} [clock_sinks $clock] {
     set name [get_full_name $pin]
-    set max [arrival $pin $scene core_clk $edge max]
-    set min [arrival $pin $scene core_clk $edge min]
+    set max [arrival $pin $scene $clock $edge max]
+    set min [arrival $pin $scene $clock $edge min]
     if {$max eq "" || $min eq ""} {
       lappend unmeasured $name
       continue
     }
     dict set late $name $max
     dict set middle $name [expr {($max + $min) / 2.0}]
+    if {$register} {
+      lappend registers [dict get $middle $name]
+    }
   }
   if {[llength $unmeasured]} {
-    figure "$mode $corner core_clk sinks" "" 0 ps \
-      "[llength $unmeasured] sinks without a core_clk arrival, e.g. [lrange $unmeasured 0 2]"
+    figure "$mode $corner $clock sinks" "" 0 ps \
+      "[llength $unmeasured] sinks without a $clock arrival, e.g. [lrange $unmeasured 0 2]"
   }
-  if {![dict size $late]} {
-    figure "$mode $corner core_clk" "" 0 ps "no sinks"
+  if {![llength $registers]} {
+    figure "$mode $corner $clock register mean" "" 0 ps "no registers"
     continue
   }
+  set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+  set reference_text [format "mean %.1f ps over %d %s registers" $mean [llength $registers] $clock]
+
+  # Forwarded clocks after the register mean
+  # Each pin is taken midway between its early and late arrival, like the
+  # registers. In the functional modes the pin carries its own generated
+  # clock, whose arrival there is core_clk's.
+  foreach port {mac_clk ldpc_clk} {
+    set port_clock [expr {$mode eq "scan_shift" ? "scan_clk" : $port}]
+    set pin [sta::find_pin $port]
+    set max [arrival $pin $scene $port_clock rise max]
+    set min [arrival $pin $scene $port_clock rise min]
+    if {$max eq "" || $min eq ""} {
+      figure "$mode $corner $port after the register mean" "" 0 ps "no $port_clock arrival at the pin"
+      continue
+    }
+    set time [expr {($max + $min) / 2.0}]
+    figure "$mode $corner $port after the register mean" [expr {$time - $mean}] $limit_forwarded ps \
+      [format "pin %.1f ps, %s" $time $reference_text] min
+  }
+  if {$mode eq "scan_shift"} continue
 
   # Insertion and skew, from the late arrivals
   set order [lsort -real -stride 2 -index 1 $late]
@@ -118,45 +160,35 @@ foreach mode {func_25g func_12g5} {
   figure "$mode $corner core_clk skew" [expr {$last_time - $first_time}] $limit_skew ps \
     [format "earliest %s at %.1f ps" $first_pin $first_time]
 
-  # Port registers about their mean, from the midpoint of early and late
-  set port_pins {}
+  # Port registers about the register mean
   set groups [dict create \
     phy [get_fanout -flat -from [get_ports phy_data*] -endpoints_only -only_cells] \
     mac [concat \
       [get_fanout -flat -from [get_ports {mac_tb_sync mac_desc_valid mac_desc_data*}] -endpoints_only -only_cells] \
       [get_fanin -flat -to [get_ports {mac_desc_ready mac_stat_*}] -startpoints_only -only_cells]] \
     ldpc [get_fanin -flat -to [get_ports {ldpc_data* ldpc_valid ldpc_cw_start ldpc_tag*}] -startpoints_only -only_cells]]
-  set port_times {}
-  set group_counts {}
   dict for {group cells} $groups {
     set count 0
+    set worst ""
+    set worst_pin ""
     foreach cell $cells {
       foreach pin [get_pins -quiet -of_objects $cell -filter is_clock] {
         set name [get_full_name $pin]
-        if {[dict exists $middle $name] && ![dict exists $port_times $name]} {
-          dict set port_times $name [dict get $middle $name]
-          incr count
+        if {![dict exists $middle $name]} continue
+        incr count
+        set offset [expr {[dict get $middle $name] - $mean}]
+        if {$worst eq "" || abs($offset) > abs($worst)} {
+          set worst $offset
+          set worst_pin $name
         }
       }
     }
-    lappend group_counts "$group $count"
     if {!$count} {
-      figure "$mode $corner $group port registers" "" 0 ps "none found on core_clk"
+      figure "$mode $corner $group port registers from the register mean" "" 0 ps "none found on core_clk"
+      continue
     }
-  }
-  if {[dict size $port_times]} {
-    set times [dict values $port_times]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set worst_pin ""
-    set worst 0.0
-    dict for {name time} $port_times {
-      if {abs($time - $mean) >= $worst} {
-        set worst [expr {abs($time - $mean)}]
-        set worst_pin $name
-      }
-    }
-    figure "$mode $corner port register spread" $worst $limit_spread ps \
-      [format "mean %.1f ps over %s registers, farthest %s" $mean [join $group_counts ", "] $worst_pin]
+    figure "$mode $corner $group port registers from the register mean" [expr {abs($worst)}] $limit_offset ps \
+      [format "%d registers, farthest %s at %+.1f ps, %s" $count $worst_pin $worst $reference_text]
   }
 
   # Duty cycle at the mux output: fall minus rise delay from the rate-clock pin
