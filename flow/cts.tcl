@@ -235,104 +235,359 @@ set head_cells $head
 source [file dirname [info script]]/clock_side_nets.tcl
 lappend head_report {*}$head_input_report
 
-# Root gates
-# The root gates and the ungated branch's tap stand in one row at the centre
-# of their registers, and take SLVT cells strong enough to drive their trees.
-set root_gate_cell ICGx4_ASAP7_75t_SL
-set root_gates {}
-foreach iterm [$core_clk_net getITerms] {
-  set inst [$iterm getInst]
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend root_gates $inst
+# core_clk distribution
+# Each unit's registers get a root gate per region, placed at the region's
+# centre, with at most two buffer levels (branch and leaf) under it. A spine
+# of two buffers runs east from the mux, and each gate takes its clock from
+# the spine net that passes nearest. One gate over a unit's whole width put
+# four levels and a leaf under the input gate (188 ps on release 1.0).
+set root_gate_cell ICGx8DC_ASAP7_75t_SL
+set tree_buffer_cell BUFx24_ASAP7_75t_SL
+
+proc is_sink {iterm} {
+  if {![$iterm isInputSignal]} {
+    return 0
   }
-}
-set sum_x 0.0
-set sum_y 0.0
-set count 0
-foreach net [concat [lmap gate $root_gates {[$gate findITerm GCLK] getNet}] [list $core_clk_net]] {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" &&
-        ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      lassign [center [$iterm getInst]] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr count
-    }
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    return [expr {[[$iterm getMTerm] getName] eq "clk"}]
   }
-}
-set hub_x [expr {$sum_x / $count}]
-set hub_y [expr {$sum_y / $count}]
-foreach gate $root_gates {
-  $gate swapMaster [master $root_gate_cell]
+  return [expr {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match ICG* [$master getName]]}]
 }
 
-# Ungated branch
-# The registers straight on core_clk get a tap buffer of their own, so that
-# every branch of core_clk starts at one pin: a root gate's clock input or
-# this tap. Each branch can then be delayed as a whole.
-set ungated_net [odb::dbNet_create $block clock_ungated]
-set ungated_tap [odb::dbInst_create $block [master BUFx24_ASAP7_75t_SL] clock_ungated_tap]
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list $iterm [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc extent {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc centroid {points} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 1]}]
+    set sum_y [expr {$sum_y + [lindex $point 2]}]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+# Points cut into groups of nearly equal count across the longer side
+proc partition {points parts} {
+  if {$parts <= 1 || [llength $points] <= 1} {
+    return [list $points]
+  }
+  lassign [extent $points] dx dy
+  set sorted [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $points]
+  set first [expr {$parts / 2}]
+  set cut [expr {int(round(double([llength $sorted]) * $first / $parts))}]
+  return [concat [partition [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [partition [lrange $sorted $cut end] [expr {$parts - $first}]]]
+}
+
+# Groups of at most size points, each within reach (half perimeter, um)
+proc clusters {points size reach} {
+  set pending [partition $points [expr {int(ceil(double([llength $points]) / $size))}]]
+  set found {}
+  while {[llength $pending]} {
+    set group [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lassign [extent $group] dx dy
+    if {$dx + $dy > $reach && [llength $group] > 1} {
+      lappend pending {*}[partition $group 2]
+    } else {
+      lappend found $group
+    }
+  }
+  return $found
+}
+
+proc place_at {inst x y} {
+  $inst setLocation [dbu [expr {$x - [um [[$inst getMaster] getWidth]] / 2}]] [dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+# Regions
+# Units of more than 1,000 sinks are cut into regions. A gap of more than
+# 12 um across the width (a bank between two channels) starts a new region,
+# a region of fewer than 30 sinks joins its nearer neighbour, and a region
+# wider than 120 um is halved at its median.
+proc regions {points} {
+  set groups {}
+  set group {}
+  set last ""
+  foreach point [lsort -real -index 1 $points] {
+    if {[llength $group] && [lindex $point 1] - $last > 12.0} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $point
+    set last [lindex $point 1]
+  }
+  lappend groups $group
+  while {[llength $groups] > 1} {
+    set small -1
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      if {[llength [lindex $groups $index]] < 30} {
+        set small $index
+        break
+      }
+    }
+    if {$small < 0} break
+    if {$small == 0} {
+      set other 1
+    } elseif {$small == [llength $groups] - 1} {
+      set other [expr {$small - 1}]
+    } else {
+      set left_gap [expr {[lindex $groups $small 0 1] - [lindex $groups $small-1 end 1]}]
+      set right_gap [expr {[lindex $groups $small+1 0 1] - [lindex $groups $small end 1]}]
+      set other [expr {$left_gap <= $right_gap ? $small - 1 : $small + 1}]
+    }
+    set first [expr {min($small, $other)}]
+    set merged [concat [lindex $groups $first] [lindex $groups $first+1]]
+    set groups [lreplace $groups $first $first+1 $merged]
+  }
+  set found {}
+  while {[llength $groups]} {
+    set group [lindex $groups 0]
+    set groups [lrange $groups 1 end]
+    if {[lindex $group end 1] - [lindex $group 0 1] > 120.0 && [llength $group] >= 60} {
+      set half [expr {[llength $group] / 2}]
+      lappend groups [lrange $group 0 [expr {$half - 1}]] [lrange $group $half end]
+    } else {
+      lappend found $group
+    }
+  }
+  return [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $found]
+}
+
+# Root gates and the ungated tap
+set root_gates {}
+set ungated_sinks {}
 foreach iterm [$core_clk_net getITerms] {
   set inst [$iterm getInst]
-  if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK" ||
-      [string match ICG* [[$inst getMaster] getName]]} continue
+  if {[string match ICG* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+    lappend root_gates $inst
+  } elseif {[is_sink $iterm]} {
+    lappend ungated_sinks $iterm
+  }
+}
+set ungated_tap [odb::dbInst_create $block [master $tree_buffer_cell] clock_ungated_tap]
+set ungated_net [odb::dbNet_create $block clock_ungated]
+[$ungated_tap findITerm A] connect $core_clk_net
+[$ungated_tap findITerm Y] connect $ungated_net
+foreach iterm $ungated_sinks {
   $iterm disconnect
   $iterm connect $ungated_net
 }
-[$ungated_tap findITerm A] connect $core_clk_net
-[$ungated_tap findITerm Y] connect $ungated_net
 
-# Trunk
-# A buffer beside the combining gate drives one wire to a hub buffer at the
-# centre, which drives the row of root gates. Left to the builder's long-wire
-# repair, the trunk became a chain of four buffers and 80 ps.
-set trunk_driver [odb::dbInst_create $block [master BUFx24_ASAP7_75t_SL] clock_trunk_driver]
-set trunk_hub [odb::dbInst_create $block [master BUFx24_ASAP7_75t_SL] clock_trunk_hub]
-set spine_net [odb::dbNet_create $block clock_trunk_spine]
-set trunk_net [odb::dbNet_create $block clock_trunk]
-foreach iterm [$core_clk_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    $iterm disconnect
-    $iterm connect $trunk_net
+# Branch and leaf levels under each region's gate
+# Registers go to leaves of at most 30 within 40 um, each SRAM clock pin
+# (25 fF) to a leaf of its own, and leaves to branches of at most 12 within
+# 80 um. The gate stands at the centre of its branch buffers.
+set leaf_count 0
+set branch_count 0
+set tree_drivers {}
+set core_tree_nets [list $ungated_net]
+set region_report {}
+foreach gate [concat $root_gates [list $ungated_tap]] {
+  set gate_net [[$gate getFirstOutput] getNet]
+  set points {}
+  foreach iterm [$gate_net getITerms] {
+    if {[is_sink $iterm]} {
+      lappend points [pin_point $iterm]
+    } elseif {[$iterm isInputSignal]} {
+      error "cts: [$gate getName] drives [[$iterm getInst] getName], which is no clock sink"
+    }
+  }
+  if {[string match ICG* [[$gate getMaster] getName]]} {
+    $gate swapMaster [master $root_gate_cell]
+  }
+  set region_index 0
+  set parts [expr {[llength $points] > 1000 ? [regions $points] : [list $points]}]
+  foreach region $parts {
+    if {$region_index} {
+      set driver [odb::dbInst_create $block [$gate getMaster] [$gate getName]_region_$region_index]
+      set net [odb::dbNet_create $block clock_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]_region_$region_index]
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$driver findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      [$driver getFirstOutput] connect $net
+      lappend core_tree_nets $net
+    } else {
+      set driver $gate
+      set net $gate_net
+      lappend core_tree_nets $net
+    }
+    set registers {}
+    set leaf_groups {}
+    foreach point $region {
+      if {[[[[lindex $point 0] getInst] getMaster] isBlock]} {
+        lappend leaf_groups [list $point]
+      } else {
+        lappend registers $point
+      }
+    }
+    set leaf_groups [concat [clusters $registers 30 40.0] $leaf_groups]
+    set leaf_points {}
+    foreach group $leaf_groups {
+      set leaf [odb::dbInst_create $block [master $tree_buffer_cell] clock_leaf_$leaf_count]
+      set leaf_net [odb::dbNet_create $block clock_leaf_net_$leaf_count]
+      [$leaf findITerm Y] connect $leaf_net
+      foreach point $group {
+        [lindex $point 0] disconnect
+        [lindex $point 0] connect $leaf_net
+      }
+      lassign [centroid $group] x y
+      place_at $leaf $x $y
+      lappend leaf_points [list $leaf $x $y]
+      lappend core_tree_nets $leaf_net
+      incr leaf_count
+    }
+    set branch_points {}
+    foreach group [clusters $leaf_points 12 80.0] {
+      set branch [odb::dbInst_create $block [master $tree_buffer_cell] clock_branch_$branch_count]
+      set branch_net [odb::dbNet_create $block clock_branch_net_$branch_count]
+      [$branch findITerm Y] connect $branch_net
+      [$branch findITerm A] connect $net
+      foreach point $group {
+        [[lindex $point 0] findITerm A] connect $branch_net
+      }
+      lassign [centroid $group] x y
+      place_at $branch $x $y
+      lappend branch_points [list $branch $x $y]
+      lappend core_tree_nets $branch_net
+      incr branch_count
+    }
+    lassign [centroid $branch_points] x y
+    place_at $driver $x $y
+    lappend tree_drivers $driver
+    lassign [extent $region] dx dy
+    lappend region_report [format "region %s: %d sinks over %.0f by %.0f um, %d leaves, %d branches centred at (%.1f, %.1f)" \
+      [$driver getName] [llength $region] $dx $dy [llength $leaf_points] [llength $branch_points] $x $y]
+    incr region_index
   }
 }
-[$trunk_driver findITerm A] connect $core_clk_net
-[$trunk_driver findITerm Y] connect $spine_net
-[$trunk_hub findITerm A] connect $spine_net
-[$trunk_hub findITerm Y] connect $trunk_net
-lassign [center $combine] x y
-$trunk_driver setLocation [dbu [expr {$x + 1.0}]] [dbu [expr {$y - 0.27}]]
-$trunk_driver setPlacementStatus PLACED
-lappend head $trunk_driver
 
-set row [concat [list $trunk_hub] $root_gates [list $ungated_tap]]
-set row_width 0.0
-foreach inst $row {
-  set row_width [expr {$row_width + [um [[$inst getMaster] getWidth]] + 0.2}]
+# Spine
+# Buffers in series east from the mux, evenly spaced up to the farthest
+# gate, and each gate's tap on the net of the stage whose span holds it.
+# Gates to the west come one stage or more early, and carry delay ahead of
+# them only where a target below asks for it. Two stages of 125 um came to
+# 170 ps at the tree stage with 145 ps of slew at their far ends, against
+# 105 ps planned; three came to 157 ps with slews under 95 ps.
+set spine_stages 3
+set far_east 0.0
+foreach driver $tree_drivers {
+  set far_east [expr {max($far_east, [lindex [center $driver] 0])}]
 }
-set offset [expr {$hub_x - $row_width / 2}]
-foreach inst $row {
-  $inst setLocation [dbu $offset] [dbu $hub_y]
-  $inst setPlacementStatus PLACED
-  set offset [expr {$offset + [um [[$inst getMaster] getWidth]] + 0.2}]
+foreach iterm [$core_clk_net getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] in $tree_drivers} {
+    $iterm disconnect
+  }
+}
+lassign [center $combine] spine_start spine_y
+set spine_step [expr {($far_east - $spine_start) / $spine_stages}]
+set spine_nets {}
+set upstream $core_clk_net
+set spine_report {}
+for {set stage 0} {$stage < $spine_stages} {incr stage} {
+  set buffer [odb::dbInst_create $block [master $tree_buffer_cell] clock_spine_$stage]
+  set net [odb::dbNet_create $block clock_spine_net_$stage]
+  [$buffer findITerm A] connect $upstream
+  [$buffer findITerm Y] connect $net
+  if {$stage} {
+    place_at $buffer [expr {$spine_start + $stage * $spine_step}] $spine_y
+  } else {
+    $buffer setLocation [dbu [expr {$spine_start + 1.0}]] [dbu [expr {$spine_y - 0.27}]]
+    $buffer setPlacementStatus PLACED
+    lappend head $buffer
+  }
+  lappend spine_nets $net
+  lappend spine_report [format "spine stage %d at %.1f um" $stage [lindex [center $buffer] 0]]
+  set upstream $net
+}
+lappend spine_report [format "farthest gate at %.1f um" $far_east]
+
+# Gate taps
+# Each gate takes its clock through a buffer on the spine's row, level with
+# the gate, which drives the wire to it. An ICGx8DC's clock pin is 5.9 fF:
+# with sixteen gates on the spine's two nets, and their wires, the estimate
+# put 150 to 300 ps of wire delay on them.
+set tap_count 0
+foreach driver $tree_drivers {
+  set pin [expr {[string match ICG* [[$driver getMaster] getName]] ? [$driver findITerm CLK] : [$driver findITerm A]}]
+  lassign [center $driver] x y
+  set stage [expr {max(0, min($spine_stages - 1, int(floor(($x - $spine_start) / $spine_step))))}]
+  set spine_net [lindex $spine_nets $stage]
+  set tap [odb::dbInst_create $block [master BUFx8_ASAP7_75t_SL] clock_tap_$tap_count]
+  set tap_net [odb::dbNet_create $block clock_tap_net_$tap_count]
+  [$tap findITerm A] connect $spine_net
+  [$tap findITerm Y] connect $tap_net
+  $pin connect $tap_net
+  place_at $tap $x $spine_y
+  lappend core_tree_nets $tap_net
+  lappend spine_report "[$driver getName] on [$spine_net getName]"
+  incr tap_count
+}
+lappend core_tree_nets {*}$spine_nets
+
+# Forwarded clocks
+# mac_clk and ldpc_clk leave the ungated tree at leaf level: the RTL's own
+# buffer of each (u_clocks.u_mac_clk, u_clocks.u_ldpc_clk) takes its input
+# from the nearest branch net of that tree and moves beside that branch's
+# buffer, and drives the wire to the port buffer at the pin.
+set forward_buffers {}
+foreach port {mac_clk ldpc_clk} {
+  set port_buffer [[[[$block findBTerm $port] getNet] getFirstOutput] getInst]
+  set buffer [[[[$port_buffer findITerm A] getNet] getFirstOutput] getInst]
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne $core_clk_net} {
+    error "cts: $port's buffer [$buffer getName] is not on core_clk"
+  }
+  lassign [center $port_buffer] x y
+  set best ""
+  set best_distance 1e9
+  foreach driver $tree_drivers {
+    if {![string match clock_ungated_tap* [$driver getName]]} continue
+    foreach iterm [[[$driver getFirstOutput] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [center [$iterm getInst]] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [[[$iterm getInst] getFirstOutput] getNet]
+        set best_location [list $bx $by]
+      }
+    }
+  }
+  $input disconnect
+  $input connect $best
+  $buffer swapMaster [master BUFx12f_ASAP7_75t_SL]
+  place_at $buffer {*}$best_location
+  $port_buffer swapMaster [master BUFx4_ASAP7_75t_SL]
+  lappend forward_buffers $port_buffer
+  lappend spine_report "$port from [$best getName] through [$buffer getName] and [$port_buffer getName], [format %.1f $best_distance] um"
 }
 detailed_placement
 check_placement
 
-# SRAM clock pins
-# The banks and shift tables come off their nets here and join the register
-# tree once it is built, so that the builder makes no macro tree for them.
-set srams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    dict set srams $inst [$pin getNet]
-    $pin disconnect
+# The tree builder moves a tree's driver toward its sinks unless it is fixed
+set core_tree_cells {}
+foreach net $core_tree_nets {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lappend core_tree_cells [$driver getInst]
   }
 }
-
-# The tree builder moves a tree's driver toward its sinks unless it is fixed
-foreach inst [concat $head $row] {
+foreach inst [concat $head $core_tree_cells] {
   $inst setPlacementStatus FIRM
 }
 
@@ -369,19 +624,19 @@ foreach inst $head_drivers {
 }
 
 # Tree
-# The builder gets every net that reaches a register clock pin. Left to find
-# the nets itself from the clocks, it balances the rate-clock pins' nets
-# against everything behind the mux, and strings delay buffers ahead of the
-# side gates. The platform's clock wire estimate (51 ohm/um) is far above the
-# upper layers that the trunks are routed on, and would size the tree for it.
-# With the macros as obstructions, the builder moved the branch points of
-# the input branch's tree off the banks, and its nets at the third and
-# fourth levels grew to 165 and 110 um. Without, the buffers are legalized
-# into the channels beside the banks: 11 ps less insertion and 11 ps less
-# skew at the slow corner on placement 4.
+# The builder gets every other net that reaches a register clock pin: the
+# rate-side registers' nets in the head, the mux synchronizers and aclk. Left
+# to find the nets itself from the clocks, it balances the rate-clock pins'
+# nets against everything behind the mux, and strings delay buffers ahead of
+# the side gates. The platform's clock wire estimate (51 ohm/um) is far above
+# the upper layers that the trees are routed on, and would size them for it.
+set built [dict create]
+foreach net $core_tree_nets {
+  dict set built $net 1
+}
 set tree_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [drives_registers $net]} {
+  if {[$net getSigType] ni {POWER GROUND} && ![dict exists $built $net] && [drives_registers $net]} {
     lappend tree_nets [$net getName]
   }
 }
@@ -581,18 +836,6 @@ proc branch_sinks {inst} {
   return $sinks
 }
 
-proc branch_mean {inst} {
-  set sum 0.0
-  set count 0
-  foreach name [branch_sinks $inst] {
-    set time [late_arrival [get_pins $name]]
-    if {$time ne ""} {
-      set sum [expr {$sum + $time}]
-      incr count
-    }
-  }
-  return [expr {$count ? $sum / $count : 0.0}]
-}
 
 # Registers that drive an SRAM's inputs
 proc channel_registers {sram} {
@@ -635,187 +878,120 @@ proc clock_pin {inst} {
   return NULL
 }
 
-# The net one level above the leaf buffer of a branch nearest to an instance
-proc nearest_leaf_parent {root inst} {
-  lassign [center $inst] x y
-  set best ""
-  set best_distance 1e9
-  foreach name [branch_sinks $root] {
-    set net [[$::block findITerm $name] getNet]
-    set driver [[$net getFirstOutput] getInst]
-    lassign [center $driver] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$distance < $best_distance && [string match BUF* [[$driver getMaster] getName]]} {
-      set best_distance $distance
-      set best [[$driver findITerm A] getNet]
-    }
-  }
-  return $best
+# Delay where a target asks for it
+# A gate gets delay buffers ahead of its clock pin only where a target needs
+# them, never on the latest sink's path, and never past that sink:
+# - skew: no sink more than 60 ps ahead of the latest (65 ps at sign-off),
+#   in whole buffers to the nearest. The estimate here takes
+#   the spine's wire slower than the global route does (196 against 155 ps on
+#   the first build), so the unpadded east gates gain on the padded ones
+#   from here on, and a tree padded up to 45 ps had padded sinks latest at
+#   the global route;
+# - port registers: each phy, mac and ldpc port register at most 15 ps ahead
+#   of the mean over all core_clk registers (25 ps at sign-off);
+# - forwarded clocks: each port buffer's output at least 28 ps after that mean
+#   (8 ps of hold uncertainty and 10 ps of margin at sign-off, plus 10 ps).
+set delay_cell [master BUFx2_ASAP7_75t_SL]
+set delay_step 18.0
+set port_registers [get_cells [concat \
+  [get_fanout -flat -from [get_ports phy_data*] -endpoints_only -only_cells] \
+  [get_fanout -flat -from [get_ports {mac_tb_sync mac_desc_valid mac_desc_data*}] -endpoints_only -only_cells] \
+  [get_fanin -flat -to [get_ports {mac_desc_ready mac_stat_*}] -startpoints_only -only_cells] \
+  [get_fanin -flat -to [get_ports {ldpc_data* ldpc_valid ldpc_cw_start ldpc_tag*}] -startpoints_only -only_cells]]]
+set port_names {}
+foreach cell $port_registers {
+  dict set port_names [string map {\\ {}} [get_full_name $cell]] 1
 }
 
-# Trunk rule
-# Every net of the core_clk tree longer than a leaf's reach gets double
-# spacing, and a wide wire on M7. M4 to M6 take rectangles only, and the
-# router left about 300 jogs of double-width wire on M4 and M5 that broke it.
-# M7 has no double width: the kit's width table goes from 32 to 160 nm, and
-# the deck refuses 64 nm on a piece shorter than 641 nm. The trunk takes
-# 160 nm with the 72 nm spacing that the table asks at that width.
-create_ndr -name clock_trunk \
-  -width {M4 0.024 M5 0.024 M6 0.032 M7 0.160} \
-  -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.072}
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-set core_tree {}
-set pending [list $core_clk_net]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  lappend core_tree $net
-  foreach iterm [$net getITerms] {
-    set load [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[$load getMaster] getName]] &&
-        [$load getFirstOutput] ne "NULL" && [[$load getFirstOutput] getNet] ne "NULL"} {
-      set output [[$load getFirstOutput] getNet]
-      if {$output ni $core_tree && $output ni $pending} {
-        lappend pending $output
-      }
-    }
+proc add_delay {pin steps} {
+  set inst [$pin getInst]
+  for {set step 0} {$step < $steps} {incr step} {
+    set upstream [$pin getNet]
+    set pad [odb::dbInst_create $::block $::delay_cell clock_pad_$::pads]
+    set net [odb::dbNet_create $::block clock_pad_net_$::pads]
+    $pin disconnect
+    $pin connect $net
+    [$pad findITerm A] connect $upstream
+    [$pad findITerm Y] connect $net
+    set box [$inst getBBox]
+    $pad setLocation [$box xMin] [$box yMin]
+    $pad setPlacementStatus PLACED
+    lappend ::core_tree_nets $net
+    lappend ::core_tree_cells $pad
+    incr ::pads
   }
-}
-set trunk_nets 0
-foreach net $core_tree {
-  set box [$net getTermBBox]
-  if {[um [expr {[$box dx] + [$box dy]}]] > 40.0} {
-    $net setNonDefaultRule $trunk_rule
-    incr trunk_nets
-  }
-}
-detailed_placement
-check_placement
-
-# SRAM clocks on the register tree
-# Each SRAM gets a leaf buffer of its own beside its clock pin, driven from
-# the net above the nearest leaf of the tree that its own clock net grew
-# into, so that it stays behind its own clock gate. The buffer is a leaf's
-# size, since the clock pin alone is 25 fF.
-proc nearest_leaf {sram root_net} {
-  set box [[$sram findITerm clk] getBBox]
-  set x [um [$box xMin]]
-  set y [um [$box yMin]]
-  set best NULL
-  set best_distance 1e9
-  set pending [list $root_net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set load [$iterm getInst]
-      if {[string match BUF* [[$load getMaster] getName]] && [$load getFirstOutput] ne "NULL"} {
-        if {[[$load getFirstOutput] getNet] ne "NULL"} {
-          lappend pending [[$load getFirstOutput] getNet]
-        }
-      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-        set leaf 1
-      }
-    }
-    set driver [[$net getFirstOutput] getInst]
-    if {!$leaf || ![string match BUF* [[$driver getMaster] getName]]} continue
-    lassign [center $driver] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $driver
-    }
-  }
-  return $best
 }
 
-set sram_index 0
-set sram_buffers [dict create]
-dict for {sram old_net} $srams {
-  set leaf [nearest_leaf $sram $old_net]
-  if {$leaf eq "NULL"} {
-    error "cts: no leaf buffer near [$sram getName]"
-  }
-  set pin [$sram findITerm clk]
-  set buffer [odb::dbInst_create $block [master BUFx24_ASAP7_75t_SL] clock_sram_$sram_index]
-  set net [odb::dbNet_create $block clock_sram_net_$sram_index]
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  set box [$pin getBBox]
-  $buffer setLocation [expr {[$box xMin] - [dbu 2.0]}] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  dict set sram_buffers $sram $buffer
-  incr sram_index
+proc driver_pin {driver} {
+  return [expr {[string match ICG* [[$driver getMaster] getName]] ? [$driver findITerm CLK] : [$driver findITerm A]}]
 }
-detailed_placement
-estimate_parasitics -placement
 
-# A buffer that would clock its SRAM after the SRAM's channel registers moves
-# one level up the tree.
-sta::worst_slack_cmd max
-set sram_moves 0
-dict for {sram buffer} $sram_buffers {
-  set registers [channel_registers $sram]
+set pads 0
+set delay_report {}
+for {set round 0} {$round < 6} {incr round} {
+  sta::worst_slack_cmd max
+  set times [dict create]
+  set latest 0.0
+  set latest_driver ""
   set sum 0.0
   set count 0
-  foreach register $registers {
-    set time [late_arrival [get_pins "[$register getName]/[[[clock_pin $register] getMTerm] getName]"]]
-    if {$time ne ""} {
-      set sum [expr {$sum + $time}]
-      incr count
+  foreach driver $tree_drivers {
+    set list {}
+    foreach name [branch_sinks $driver] {
+      set time [late_arrival [get_pins $name]]
+      if {$time eq ""} continue
+      lappend list [list $name $time]
+      if {$time > $latest} {
+        set latest $time
+        set latest_driver $driver
+      }
+      if {![string match */clk $name]} {
+        set sum [expr {$sum + $time}]
+        incr count
+      }
+    }
+    dict set times $driver $list
+  }
+  set mean [expr {$sum / $count}]
+  if {!$round} {
+    foreach driver $tree_drivers {
+      set arrivals [lmap item [dict get $times $driver] {lindex $item 1}]
+      lappend delay_report [format "before delay: %s clock pin %.1f ps, sinks %.1f to %.1f ps" [$driver getName] \
+        [late_arrival [get_pins [$driver getName]/[[[driver_pin $driver] getMTerm] getName]]] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
     }
   }
-  set time [late_arrival [get_pins "[$sram getName]/clk"]]
-  set input [$buffer findITerm A]
-  set upper [[[$input getNet] getFirstOutput] getInst]
-  if {$count && $time ne "" && $time > $sum / $count && [string match BUF* [[$upper getMaster] getName]]} {
-    set net [[$upper findITerm A] getNet]
-    $input disconnect
-    $input connect $net
-    incr sram_moves
-  }
-}
-estimate_parasitics -placement
-
-# Branch balance
-# The builder balances no branch against another, so the early branches get
-# delay buffers ahead of their root pin until their mean arrival is within
-# half a buffer's delay of the latest branch's. The target stays that of the
-# first round: raised each round to the new latest mean, it ratchets up by a
-# buffer's overshoot at every round.
-set delay_cell [master BUFx2_ASAP7_75t_SL]
-set branches [concat $root_gates [list $ungated_tap]]
-set pads 0
-for {set round 0} {$round < 4} {incr round} {
-  sta::worst_slack_cmd max
-  set means {}
-  foreach inst $branches {
-    dict set means $inst [branch_mean $inst]
-  }
-  if {!$round} {
-    set target [tcl::mathfunc::max {*}[dict values $means]]
-    set first_spread [expr {$target - [tcl::mathfunc::min {*}[dict values $means]]}]
-  }
   set changed 0
-  dict for {inst mean} $means {
-    set deficit [expr {$target - $mean}]
-    set steps [expr {int(round($deficit / 18.0))}]
-    for {set step 0} {$step < $steps} {incr step} {
-      set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
-      set upstream [$pin getNet]
-      set pad [odb::dbInst_create $block $delay_cell clock_pad_$pads]
-      set net [odb::dbNet_create $block clock_pad_net_$pads]
-      $pin disconnect
-      $pin connect $net
-      [$pad findITerm A] connect $upstream
-      [$pad findITerm Y] connect $net
-      set box [$inst getBBox]
-      $pad setLocation [$box xMin] [$box yMin]
-      $pad setPlacementStatus PLACED
-      incr pads
+  foreach driver $tree_drivers {
+    if {$driver eq $latest_driver} continue
+    set arrivals [lmap item [dict get $times $driver] {lindex $item 1}]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set room [expr {$latest - [tcl::mathfunc::max {*}$arrivals]}]
+    set need [expr {$latest - 60.0 - $earliest}]
+    set reason skew
+    foreach item [dict get $times $driver] {
+      lassign $item name time
+      if {[dict exists $port_names [string map {\\ {}} [file dirname $name]]] && $mean - 15.0 - $time > $need} {
+        set need [expr {$mean - 15.0 - $time}]
+        set reason "port register [file dirname $name]"
+      }
+    }
+    set steps [expr {min(int(round($need / $delay_step)), int(floor(($room - 5.0) / $delay_step)))}]
+    if {$steps > 0} {
+      add_delay [driver_pin $driver] $steps
+      lappend delay_report [format "round %d: %d delay buffers ahead of %s for %s (%.1f ps short, %.1f ps of room)" \
+        $round $steps [$driver getName] $reason $need $room]
+      set changed 1
+    }
+  }
+  foreach buffer $forward_buffers {
+    set time [late_arrival [get_pins [$buffer getName]/Y]]
+    set need [expr {$mean + 28.0 - $time}]
+    set steps [expr {int(ceil($need / $delay_step))}]
+    if {$steps > 0} {
+      add_delay [$buffer findITerm A] $steps
+      lappend delay_report [format "round %d: %d delay buffers ahead of %s for its forwarded clock (%.1f ps short)" \
+        $round $steps [$buffer getName] $need]
       set changed 1
     }
   }
@@ -823,56 +999,45 @@ for {set round 0} {$round < 4} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
-set balance_report {}
-sta::worst_slack_cmd max
-foreach inst $branches {
-  lappend balance_report [format "branch %s mean %.1f ps" [$inst getName] [branch_mean $inst]]
-}
-lappend balance_report [format "delay buffers %d, target %.1f ps, spread before %.1f ps" $pads $target $first_spread]
 
-# SRAM clock lead
-# A buffer moved one level up clocks its SRAM a whole level, about 40 ps,
-# before the channel registers, and the SRAMs were the earliest sinks of the
-# skew. Delay buffers ahead of the SRAM's buffer take up the lead, down to a
-# few picoseconds, and never past the registers' mean arrival.
-proc channel_mean {sram} {
-  set sum 0.0
-  set count 0
-  foreach register [channel_registers $sram] {
-    set time [late_arrival [get_pins "[$register getName]/[[[clock_pin $register] getMTerm] getName]"]]
-    if {$time ne ""} {
+# Figures of the tree as built
+sta::worst_slack_cmd max
+set earliest 1e9
+set latest 0.0
+set sum 0.0
+set count 0
+set port_times {}
+foreach driver $tree_drivers {
+  set driver_latest 0.0
+  foreach name [branch_sinks $driver] {
+    set time [late_arrival [get_pins $name]]
+    if {$time eq ""} continue
+    set earliest [expr {min($earliest, $time)}]
+    if {$time > $latest} {
+      set latest $time
+      set latest_sink $name
+    }
+    set driver_latest [expr {max($driver_latest, $time)}]
+    if {![string match */clk $name]} {
       set sum [expr {$sum + $time}]
       incr count
     }
+    if {[dict exists $port_names [string map {\\ {}} [file dirname $name]]]} {
+      lappend port_times $time
+    }
   }
-  return [expr {$count ? $sum / $count : ""}]
+  lappend delay_report [format "%s: latest %.1f ps" [$driver getName] $driver_latest]
 }
-sta::worst_slack_cmd max
-set sram_pads 0
-dict for {sram buffer} $sram_buffers {
-  set mean [channel_mean $sram]
-  set time [late_arrival [get_pins "[$sram getName]/clk"]]
-  if {$mean eq "" || $time eq ""} continue
-  set steps [expr {int(($mean - $time - 4.0) / 22.0)}]
-  for {set step 0} {$step < $steps} {incr step} {
-    set pin [$buffer findITerm A]
-    set upstream [$pin getNet]
-    set pad [odb::dbInst_create $block $delay_cell clock_pad_$pads]
-    set net [odb::dbNet_create $block clock_pad_net_$pads]
-    $pin disconnect
-    $pin connect $net
-    [$pad findITerm A] connect $upstream
-    [$pad findITerm Y] connect $net
-    set box [$buffer getBBox]
-    $pad setLocation [$box xMin] [$box yMin]
-    $pad setPlacementStatus PLACED
-    incr pads
-    incr sram_pads
-  }
+set mean [expr {$sum / $count}]
+lappend delay_report [format "core_clk sinks: latest %.1f ps (%s), earliest %.1f ps, skew %.1f ps, register mean %.1f ps" \
+  $latest $latest_sink $earliest [expr {$latest - $earliest}] $mean]
+lappend delay_report [format "port registers: %d, from %.1f to %+.1f ps about the mean" [llength $port_times] \
+  [expr {[tcl::mathfunc::min {*}$port_times] - $mean}] [expr {[tcl::mathfunc::max {*}$port_times] - $mean}]]
+foreach buffer $forward_buffers {
+  lappend delay_report [format "%s output %+.1f ps about the mean" [$buffer getName] \
+    [expr {[late_arrival [get_pins [$buffer getName]/Y]] - $mean}]]
 }
-detailed_placement
-estimate_parasitics -placement
-lappend balance_report "SRAM delay buffers $sram_pads"
+lappend delay_report "delay buffers $pads"
 
 # SRAM clock lead over the registers that drive its inputs
 sta::worst_slack_cmd max
@@ -897,23 +1062,26 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Forwarded clocks
-# mac_clk and ldpc_clk leave the ungated branch one level above the leaf
-# buffer nearest to their own buffer, so that they reach their pins about
-# when the port registers see core_clk.
-set forward_report {}
-foreach port {mac_clk ldpc_clk} {
-  set buffer [[[[$block findBTerm $port] getNet] getFirstOutput] getInst]
-  set input [$buffer findITerm A]
-  set parent [nearest_leaf_parent $ungated_tap $buffer]
-  $input disconnect
-  $input connect $parent
-  $buffer swapMaster [master BUFx4_ASAP7_75t_SL]
-  lappend forward_report "$port from [$parent getName]"
+
+# Spine rule
+# The spine's two nets take a wide wire on M7 and double spacing, and the
+# global route gives them M6 and M7 alone. M4 to M6 take rectangles only,
+# and the router left about 300 jogs of double-width wire on M4 and M5 that
+# broke it. M7 has no double width: the kit's width table goes from 32 to
+# 160 nm, and the deck refuses 64 nm on a piece shorter than 641 nm. The
+# spine takes 160 nm with the 72 nm spacing that the table asks at that width.
+create_ndr -name clock_trunk \
+  -width {M4 0.024 M5 0.024 M6 0.032 M7 0.160} \
+  -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.072}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+foreach net $spine_nets {
+  $net setNonDefaultRule $trunk_rule
 }
+detailed_placement
+check_placement
 
 # The tree as built
-# Later repair treats the trunk's nets as data nets, and once resized and
+# Later repair treats the tree's nets as data nets, and once resized and
 # rebuffered them by tens of picoseconds, so the nets of the core_clk tree
 # and the mux synchronizers' clock nets, and their buffers, are left alone.
 # The gates stay free: hold repair may need a buffer at an enable pin, and
@@ -936,6 +1104,7 @@ while {[llength $pending]} {
     }
   }
 }
+set core_tree_size [llength $tree_held]
 for {set index 0} {$index < $sync_index} {incr index} {
   lappend tree_held [$block findNet clock_mux_sync_net_$index]
 }
@@ -960,26 +1129,19 @@ foreach net $tree_held {
 
 # The fixed cells are free again for legalization, since repair can widen
 # a cell of the packed head
-foreach inst [concat $head $row] {
+foreach inst [concat $head $core_tree_cells] {
   $inst setPlacementStatus PLACED
 }
 write_db $out/$top.tree.odb
 
 # Report
-estimate_parasitics -placement
-set buffers 0
-foreach net $core_tree {
-  if {[string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
-    incr buffers
-  }
-}
 set report [open $out/tree.txt w]
 puts $report [format "runtime %d s" [expr {[clock seconds] - $start}]]
-puts $report "core_clk tree: $buffers buffers, $trunk_nets nets on the trunk rule"
+puts $report [format "core_clk tree: %d regions, %d branch buffers, %d leaf buffers, %d delay buffers, %d nets" \
+  [llength $tree_drivers] $branch_count $leaf_count $pads $core_tree_size]
 puts $report "nets held as built: $held_nets"
-puts $report "SRAM clock buffers moved one level up: $sram_moves"
 puts $report "leaf buffers split: $leaf_splits"
-foreach line [concat $head_report $sync_report $balance_report $sram_report $forward_report] {
+foreach line [concat $head_report $sync_report $region_report $spine_report $delay_report $sram_report] {
   puts $report $line
 }
 close $report
