@@ -8,8 +8,11 @@
 # so a change elsewhere in the makefiles reruns nothing.
 BACKEND_FILES  = flow/scenes.tcl flow/timing_report.tcl $(wildcard $(SDC_DIR)/*.sdc)
 BACKEND_VARS   = $(call stage_settings,DESIGN_NAME PLATFORM_DIR SLOW_LIB_FILES FAST_LIB_FILES TYP_LIB_FILES \
-                   MACRO_LIB_FILES DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS SDC_MODES OPENROAD_THREADS \
+                   MACRO_LIB_FILES DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS CLOCK_SPINE_LAYERS SDC_MODES OPENROAD_THREADS \
                    REPAIR_SCENES HOLD_SCENES REPAIR_SETUP_MARGIN_PS REPAIR_HOLD_MARGIN_PS)
+
+# The clock spine's own layers, given at the end of global routing
+export CLOCK_SPINE_LAYERS := M6-M7
 
 # Repair scenes and margins
 # Setup repair sees func_25g at the slow corner and scan_shift at the fast

@@ -479,11 +479,10 @@ foreach gate [concat $root_gates [list $ungated_tap]] {
 # Spine
 # Buffers in series east from the mux, evenly spaced up to the farthest
 # gate, and each gate's tap on the net of the stage whose span holds it.
-# Gates to the west come one stage or more early, and carry delay ahead of
-# them only where a target below asks for it. Two stages of 125 um came to
-# 170 ps at the tree stage with 145 ps of slew at their far ends, against
-# 105 ps planned; three came to 157 ps with slews under 95 ps.
-set spine_stages 3
+# Gates to the west come a stage early, and carry delay ahead of them only
+# where a target below asks for it. Three stages read 2 ps faster than two
+# at the tree stage and 5 to 10 ps slower at the global route, so two stay.
+set spine_stages 2
 set far_east 0.0
 foreach driver $tree_drivers {
   set far_east [expr {max($far_east, [lindex [center $driver] 0])}]

@@ -93,4 +93,43 @@ stage_report $out/grt.txt $start [list \
 if {$overflow_final} {
   error "grt: $overflow_final overflow left"
 }
+
+# Spine on M6 and M7
+# The router gives the clock layers to every clock net that reaches no
+# register, the gates' and branches' nets too, and route 8's branch nets on
+# M6 and M7 alone took up to 66 ps in their via stacks. So the spine's nets
+# alone are routed again on M6 and M7, which replaces their guides and keeps
+# every other net's.
+set spine_nets {}
+foreach net [$block getNets] {
+  if {[string match clock_spine_net_* [$net getName]]} {
+    lappend spine_nets $net
+    grt::add_net_to_route $net
+  }
+}
+if {![llength $spine_nets]} {
+  error "grt: no spine nets"
+}
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_SPINE_LAYERS)
+tee -quiet -file $out/global_route_spine.txt [list global_route -congestion_iterations 100 -verbose]
+set report [open $out/grt.txt a]
+foreach net $spine_nets {
+  set lengths [dict create]
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    dict incr lengths [[$guide getLayer] getName] [expr {[$box dx] + [$box dy]}]
+  }
+  set upper 0
+  foreach layer {M6 M7} {
+    if {[dict exists $lengths $layer]} {
+      incr upper [dict get $lengths $layer]
+    }
+  }
+  set all [tcl::mathop::+ {*}[dict values $lengths]]
+  puts $report [format "%s: %.0f%% of its guides on M6 and M7" [$net getName] [expr {100.0 * $upper / $all}]]
+  if {$upper < 0.6 * $all} {
+    error "grt: [$net getName] has only [expr {100 * $upper / $all}]% of its guides on M6 and M7"
+  }
+}
+close $report
 write_db $out/$top.odb
