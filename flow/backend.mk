@@ -104,17 +104,37 @@ export ECO_CLOCK_SLEW_LIMIT_PS := 60
 export ECO_CLOCK_BUFFER        := BUFx12f_ASAP7_75t_SL
 export ECO_SLEW_MARGIN         := 60
 ECO_DIR   := $(BUILD_DIR)/eco
+
+# Sequential views of the ECO
+# OpenSTA reads the when condition of the kit's ICG clock arcs as closed once
+# scan_en is held at 1. In scan_shift no rising edge then passed the clock
+# mux's scan gate, so the ECO left every core register untimed and counted
+# the forwarded clocks' output hold from the aclk-side registers alone. The
+# ECO reads copies of the SEQ views without the condition on those arcs, as
+# sign-off does.
+ECO_LIB_DIR   := $(ECO_DIR)/liberty
+ECO_LIB_EDIT  := /timing_type : combinational_fall;/{n;s/^\(\s*\)when : "(ENA) + (!ENA \* SE)";/\1/}
+eco_libs       = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(ECO_LIB_DIR)/$(notdir $(lib)),$(lib)))
+ECO_LIB_FILES := $(filter $(ECO_LIB_DIR)/%,$(call eco_libs,$(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TYP_LIB_FILES)))
+
+$(ECO_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed '$(ECO_LIB_EDIT)' $< > $@
+	@! cmp -s $< $@ || { echo "eco: no ICG clock arc condition found in $<"; rm -f $@; exit 1; }
+
 ECO_FILES := flow/eco.tcl flow/eco_repair.tcl flow/eco_timing.tcl flow/eco_checks.tcl flow/eco_electrical.tcl
 ECO_HASH   = $(shell { echo '$(BACKEND_VARS) ROUTE_THREADS=$(ROUTE_THREADS) $(call stage_settings,ECO_ROUNDS ECO_CORNERS ECO_SETUP_SCENES ECO_HOLD_SCENES ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS \
-               ECO_ELECTRICAL_SCENES ECO_CLOCK_SLEW_PS ECO_CLOCK_SLEW_LIMIT_PS ECO_CLOCK_BUFFER ECO_SLEW_MARGIN)'; \
+               ECO_ELECTRICAL_SCENES ECO_CLOCK_SLEW_PS ECO_CLOCK_SLEW_LIMIT_PS ECO_CLOCK_BUFFER ECO_SLEW_MARGIN ECO_LIB_EDIT)'; \
                cat $(ROUTE_DIR)/$(DESIGN_NAME).odb $(BACKEND_FILES) $(ECO_FILES); } | sha256sum | cut -d' ' -f1)
 
 $(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/$(DESIGN_NAME).odb FORCE
 	@mkdir -p $(@D)
 	@echo $(ECO_HASH) | cmp -s - $@ || echo $(ECO_HASH) > $@
 
-$(ECO_DIR)/$(DESIGN_NAME).odb: $(ECO_DIR)/inputs.sha256
-	ECO_INPUT=$(ROUTE_DIR)/$(DESIGN_NAME).odb ECO_OUTPUT=$@ ECO_OPENROAD=$(OPENROAD) \
+$(ECO_DIR)/$(DESIGN_NAME).odb: $(ECO_DIR)/inputs.sha256 $(ECO_LIB_FILES)
+	SLOW_LIB_FILES="$(call eco_libs,$(SLOW_LIB_FILES))" FAST_LIB_FILES="$(call eco_libs,$(FAST_LIB_FILES))" \
+	  TYP_LIB_FILES="$(call eco_libs,$(TYP_LIB_FILES))" \
+	  ECO_INPUT=$(ROUTE_DIR)/$(DESIGN_NAME).odb ECO_OUTPUT=$@ ECO_OPENROAD=$(OPENROAD) \
 	  $(OPENROAD) -no_init -no_splash -exit -log $(ECO_DIR)/eco.log flow/eco.tcl
 
 eco: $(ECO_DIR)/$(DESIGN_NAME).odb

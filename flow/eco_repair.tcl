@@ -19,10 +19,10 @@ set block [ord::get_db_block]
 # again.
 set ::flow_scan_en_free 0
 set ::env(STAGE_SCENES) $::env(ECO_SCENES)
+set scene_spef $::env(ECO_SPEF)
 source [file dirname [info script]]/scenes.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE_CELLS)
-read_spef $::env(ECO_SPEF)
 remove_fillers
 
 # Cells and connections before the repair

@@ -10,6 +10,12 @@ set corner $::env(ECO_CORNER)
 
 read_db $::env(ECO_INPUT)
 
+# Parasitics, extracted by the first corner's session
+if {![file exists $::env(ECO_SPEF)]} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(ECO_SPEF)
+}
+
 # scan_en held at its shift value, as in the modes that sign-off times
 set ::flow_scan_en_free 0
 set specs {}
@@ -17,16 +23,8 @@ foreach mode $::env(SDC_MODES) {
   lappend specs $mode:$corner
 }
 set ::env(STAGE_SCENES) $specs
+set scene_spef $::env(ECO_SPEF)
 source [file dirname [info script]]/scenes.tcl
-
-# Parasitics, extracted by the first corner's session
-# extract_parasitics leaves the timer without parasitics until the SPEF is
-# read back.
-if {![file exists $::env(ECO_SPEF)]} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(ECO_SPEF)
-}
-read_spef $::env(ECO_SPEF)
 
 # Slack and violating endpoints of each scene, then its electrical misses
 # (worst slack in ps, fF or loads) and, at the typical corner where sign-off

@@ -14,6 +14,10 @@ set scene_liberty [dict create \
   fast $::env(FAST_LIB_FILES) \
   typical $::env(TYP_LIB_FILES)]
 set liberty_read {}
+if {![info exists scene_spef]} {
+  set scene_spef ""
+}
+set spef_read 0
 set modes_read {}
 set scenes {}
 if {![info exists ::clock_tree_built]} {
@@ -60,12 +64,28 @@ proc load_scenes {specs} {
     }
     lappend ::liberty_read $corner
   }
+
+  # Extracted parasitics ahead of the constraints
+  # A stage that sets scene_spef gets it read before the modes and bound to
+  # every scene, as sign-off reads it. The port budget helper picks each
+  # reference register from the arrivals as the constraints are read, and on
+  # unannotated nets the ECO picked other registers than sign-off, which
+  # moved scan_out[2]'s setup at the typical corner by 11.8 ps.
+  set parasitics {}
+  if {$::scene_spef ne ""} {
+    if {!$::spef_read} {
+      read_spef -name extracted $::scene_spef
+      set ::spef_read 1
+    }
+    set parasitics {-spef extracted}
+  }
+
   foreach mode $order {
     set_mode $mode
     foreach corner [dict get $by_mode $mode] {
       if {"${mode}_$corner" in $::scenes} continue
       define_scene ${mode}_$corner -mode $mode \
-        -liberty [concat [dict get $::scene_liberty $corner] $::env(MACRO_LIB_FILES)]
+        -liberty [concat [dict get $::scene_liberty $corner] $::env(MACRO_LIB_FILES)] {*}$parasitics
       lappend ::scenes ${mode}_$corner
     }
     if {$mode in $::modes_read} continue
