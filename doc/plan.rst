@@ -591,9 +591,36 @@ targets needs it, and each is measured at every corner in both functional modes:
 - The port-register window, below.
 - The forwarded-clock margin, below.
 
-Each bank is clocked no later than its channel registers. The SRAM model asks for 50 ps of
-hold on every input, and a bank clocked after its registers would need that much more delay
-on each of its 110 switching inputs. That hold figure comes from the typical-only model, so
+As built
+~~~~~~~~
+
+The tree stage builds this plan with four changes, each made at the stage that was over
+its budget in the trials recorded in the run records (clock tree, second plan).
+
+- Only the three units of more than 1,000 sinks are cut into regions. The input branch gets
+  a gate at the west edge and one per bank channel, and the search and syndrome branches
+  two gates each, so the tree has 16 gates. Burst control, the register bridge, status,
+  the FIFO, rewind and the ungated registers keep one gate or tap each.
+- Each gate takes its clock through a BUFx8 tap buffer on the spine's row, level with the
+  gate, and the tap drives the wire to the gate at its region's centre. An ICGx8DC's clock
+  pin is 5.9 fF, and sixteen of them with their taps put over 100 ps of wire on each spine
+  net at the tree stage. The tap is a stage that the budget above does not have, about
+  30 ps at the global route.
+- The router gives the clock layers to every net above the leaves, so the spine's two nets
+  alone are routed again on M6 and M7 at the end of global routing.
+- Delay for skew is added at the tree stage in whole BUFx2 buffers ahead of a gate's tap.
+  The placement estimate there takes wire slower than the global route does, so unpadded
+  wire-heavy paths gain on padded ones later. The tree stage therefore pads only the gates
+  more than 75 ps ahead of the latest sink. Port registers are padded to within 15 ps of the
+  register mean and the forwarded-clock buffers to 28 ps after it, which leaves 10 ps to
+  each sign-off figure.
+
+Each bank was to be clocked no later than its channel registers. The SRAM model asks for
+50 ps of hold on every input, and a bank clocked after its registers needs that much more
+delay on each of its 110 switching inputs. In the tree as built each SRAM clock pin has a
+leaf buffer of its own under the nearest branch, and at the tree stage the banks came 2 to
+12 ps after their channel registers' mean and the shift tables 29 to 31 ps after. The
+difference is left to hold repair. That hold figure comes from the typical-only model, so
 the buffer counts that follow from it are estimates.
 
 Port registers
