@@ -102,6 +102,48 @@ After the fix, every figure is within 0.05 ps of the command's, which is the rou
 the ECO's one decimal. The electrical lines (slew, capacitance, fanout and clock-pin slew)
 were clean before and after.
 
+The fixed ECO on release 1.0's routed database
+----------------------------------------------
+
+The stage was then run at 027440d from release 1.0's routed database, by ``flow/eco.tcl``
+with the recipe's settings but ``ROUTE_THREADS`` at 4. It converged in one round (2,982
+s). The electrical session repaired what release 1.0's did (7 cells, 11 nets routed
+again, 0 DRC), and neither setup nor hold then failed in any scene, so nothing else was
+repaired. After the same electrical repair, release 1.0's ECO had seen -6.5 ps of hold
+in scan_shift at the fast corner and added 156 cells for it, and then repaired setup in
+a second round. ``flow/finish.tcl`` made the final database from it, and
+``signoff run signoff/bsync.toml --only timing`` on that passed all eight checks of the
+group (parasitics, electrical, slack with 60 of 60 items, corners, constrained, clocks,
+exceptions and sdc) and ended with SIGNOFF PARTIAL, as ``--only`` does.
+
+==========  =======  =====  ===========  ========
+Mode        Corner   Check  ECO (ps)     Sign-off
+==========  =======  =====  ===========  ========
+func_25g    slow     setup          0.1     0.089
+func_25g    slow     hold          28.2    28.249
+func_25g    typical  setup        164.0   164.038
+func_25g    typical  hold          14.7    14.738
+func_25g    fast     setup        221.1   221.110
+func_25g    fast     hold           3.5     3.468
+func_12g5   slow     setup        175.8   175.836
+func_12g5   slow     hold          28.2    28.249
+func_12g5   typical  setup        427.6   427.565
+func_12g5   typical  hold          14.7    14.738
+func_12g5   fast     setup        568.9   568.936
+func_12g5   fast     hold           3.5     3.468
+scan_shift  slow     setup        280.2   280.183
+scan_shift  slow     hold          21.2    21.179
+scan_shift  typical  setup        295.4   295.414
+scan_shift  typical  hold          14.7    14.738
+scan_shift  fast     setup        305.6   305.552
+scan_shift  fast     hold           1.3     1.272
+==========  =======  =====  ===========  ========
+
+The ECO figures are ``flow/eco_timing.tcl`` at 027440d on that final database, and they
+equal the ECO's own last round. The database has no margin left in func_25g's setup at
+the slow corner (0.1 ps), because the stage repairs a check only where it fails and
+applies ``ECO_SETUP_MARGIN_PS`` only then.
+
 Hand-off views
 --------------
 
@@ -116,5 +158,14 @@ budgets.
 Not checked
 -----------
 
-The sign-off command was not run again. Its figures are those of the release 1.0 run. The
-fix was not tried on route 8's database, which no longer exists.
+On release 1.0's final database the sign-off command was not run again, and its figures
+are those of the release 1.0 run. The second database was judged by the timing group of
+the command alone, and its DRC, LVS and the project's own checks were not run. The fix
+was not tried on route 8's database, which no longer exists.
+
+``flow/finish.tcl`` still reports slack with the slow and fast corners loaded in one
+session (``REPAIR_SCENES``). It gave func_25g -42.7 ps of setup at the slow corner on
+release 1.0 and -46.4 ps on the second database, where the command and the ECO read +9.8
+and +0.1 ps. Its paths were not looked into. The stage reports of ``flow/timing_report.tcl``
+still read the kit's SEQ views and the constraints before the parasitics. Neither is
+changed here.

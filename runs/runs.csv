@@ -43,3 +43,5 @@ eco-8,0dda4a6,eco,func_25g,6.6,0.0,7.1,,0,10121.4,59651,route-8.rst
 signoff-route-8,0dda4a6,signoff,func_25g,6.55,,-8.47,,,10135.1,59838,route-8.rst
 signoff-719f68d,719f68d,signoff,func_25g,9.779,0.0,1.272,,0,10088,59661,release-1.0.rst
 signoff-e2e-1c0b4f3,1c0b4f3,signoff,func_25g,9.779,0.0,1.272,0,0,10088,59661,release-1.0.rst
+eco-timing,027440d,eco,func_25g,0.1,0.0,3.5,,0,10075.4,59493,eco-timing.rst
+signoff-timing-eco,027440d,signoff,func_25g,0.089,,1.272,,,10075.4,59493,eco-timing.rst
