@@ -880,12 +880,11 @@ proc clock_pin {inst} {
 # Delay where a target asks for it
 # A gate gets delay buffers ahead of its clock pin only where a target needs
 # them, never on the latest sink's path, and never past that sink:
-# - skew: no sink more than 60 ps ahead of the latest (65 ps at sign-off),
-#   in whole buffers to the nearest. The estimate here takes
-#   the spine's wire slower than the global route does (196 against 155 ps on
-#   the first build), so the unpadded east gates gain on the padded ones
-#   from here on, and a tree padded up to 45 ps had padded sinks latest at
-#   the global route;
+# - skew: no sink more than 75 ps ahead of the latest here, in whole buffers
+#   to the nearest. The estimate here takes the wire slower than the global
+#   route does, and the unpadded east gates gained 50 ps on it against 38 ps
+#   for the padded west ones: padded to 60 ps, the padded sinks were latest
+#   at the global route, 15 ps after the unpadded ones, with 68 ps of skew;
 # - port registers: each phy, mac and ldpc port register at most 15 ps ahead
 #   of the mean over all core_clk registers (25 ps at sign-off);
 # - forwarded clocks: each port buffer's output at least 28 ps after that mean
@@ -966,7 +965,7 @@ for {set round 0} {$round < 6} {incr round} {
     set arrivals [lmap item [dict get $times $driver] {lindex $item 1}]
     set earliest [tcl::mathfunc::min {*}$arrivals]
     set room [expr {$latest - [tcl::mathfunc::max {*}$arrivals]}]
-    set need [expr {$latest - 60.0 - $earliest}]
+    set need [expr {$latest - 75.0 - $earliest}]
     set reason skew
     foreach item [dict get $times $driver] {
       lassign $item name time
