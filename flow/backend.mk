@@ -101,7 +101,10 @@ export ECO_HOLD_MARGIN_PS  := $(REPAIR_HOLD_MARGIN_PS)
 # Electrical repair (flow/eco_electrical.tcl): at the slow corner, where
 # route 6's clock-pin slews ran about 3% above the typical corner's, clock
 # pins over 54 ps are mended against sign-off's 60 ps at the typical corner.
-export ECO_ELECTRICAL_SCENES   := func_25g:slow
+# The fast corner is repaired too: release 1.1's first build left eight
+# scan_en pins of the bank channels at up to 326.8 ps of slew there against
+# 320 ps, over no limit at the slow corner, and no round repaired them.
+export ECO_ELECTRICAL_SCENES   := func_25g:slow func_25g:fast
 export ECO_CLOCK_SLEW_PS       := 54
 export ECO_CLOCK_SLEW_LIMIT_PS := 60
 export ECO_CLOCK_BUFFER        := BUFx12f_ASAP7_75t_SL

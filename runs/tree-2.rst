@@ -64,6 +64,29 @@ carried their 5.9 fF pins again and the latest sink was later. Two stages (7) re
 10 ps faster than three at the global route, though 2 ps slower at the tree stage, so the
 flow keeps the plan's two.
 
+The flow at commit 1ee0a03 (trial 7 with the spine's nets on M6 and M7, and the global
+route's own repair) gave at the global route, on its stage table
+(``runs/tree-stages.tcl``):
+
+::
+
+    latest u_search.u_detect.scale\[1\]_reg/CLK at 382.3 ps, earliest syn_data\[91\]_reg/CLK at 314.5 ps, skew 67.8 ps
+      stage   measured    budget  difference
+      head        80.9      77.0        +3.9
+      spine      168.3     105.0       +63.3
+      gate        41.9      45.0        -3.1
+      below       91.1      88.0        +3.1
+      total      382.3     315.0       +67.3
+
+The latest sink there is behind the second search gate, with four delay buffers in its
+spine. The latest sinks of the unpadded east gates came at 369.8 ps (burst control) and
+366.6 ps (syndrome). From the tree stage to the global route the unpadded east gates
+gained about 50 ps and the padded west ones about 38 ps, so padding to 60 ps at the tree
+stage left the padded sinks latest and the skew over the plan's 65 ps. Commit 1be70fa pads
+to 75 ps at the tree stage instead (22 delay buffers against 27, skew 79.1 ps there, port
+registers from -21.0 to +6.6 ps about the mean). Both commits were then run end to end,
+side by side, since there was no time to judge the second at the global route first.
+
 Against the budget at the global route (trial 6a, latest unpadded east gate): the head is
 80.9 ps (77), the spine with its tap 170 to 182 ps (105), the gate 38 to 40 ps (45) and
 the two levels below it 85 to 89 ps (88). The spine is over its budget by 65 to 77 ps, of
@@ -81,3 +104,33 @@ route replaced their guides and kept every other net's (583,778 guides before, 5
 after). 69 to 76% of each spine net's guide length was then on M6 and M7, the rest being
 the via stacks at its pins. ``flow/grt.tcl`` does this last, after repair, and fails if a
 spine net has less than 60% of its guides on M6 and M7.
+
+Predicted and extracted
+-----------------------
+
+Both commits were built end to end from an empty build folder. The latest ``core_clk``
+sink in func_25g at the slow corner, on each stage's own parasitics (``runs/tree-stages.tcl``;
+the extracted figures are on the routed database with the timing ECO's first extraction,
+since the ECO leaves the tree's nets alone):
+
+==========================  ==============  ==============  ==============
+Commit, padding at the tree  Tree stage      Global route    Extracted
+stage
+==========================  ==============  ==============  ==============
+1ee0a03, 60 ps              420.7 / 63.8    382.3 / 67.8    357.0 / 63.7
+1be70fa, 75 ps              420.7 / 79.1    368.9 / 54.2    343.3 / 49.9
+==========================  ==============  ==============  ==============
+
+Each cell gives the latest sink and the skew, in ps. From the tree stage to the extracted
+database the latest sink came 64 to 77 ps earlier, and from the global route 25 ps earlier
+for both commits (release 1.0's tree: 49 ps from the tree stage, 59 ps from the global
+route). At 1ee0a03 the latest sink stayed a padded one (the second search gate, four delay
+buffers); at 1be70fa it is an unpadded one, behind the burst-control gate. On the extracted
+database of 1be70fa the stages of that path are: head 76.6 ps (budget 77), spine with its
+tap 129.1 ps (105), gate 56.5 ps (45) and the two levels below 81.1 ps (88). The
+burst-control gate drives eight branch buffers over a region of 113 by 73 um, and its
+stage is the one besides the spine that is over its budget. The port registers lie from
+-20.2 to +20.8 ps about the register mean and the forwarded clocks 24.7 ps (``mac_clk``)
+and 23.3 ps (``ldpc_clk``) after it, where 1ee0a03 had ``ldpc`` registers 25.0 ps early and
+``ldpc_clk`` 18.2 ps after the mean. Commit 1be70fa is release 1.1's tree
+(``runs/release-1.1.rst``).
