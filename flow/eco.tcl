@@ -66,11 +66,17 @@ for {set round 0} {1} {incr round} {
 
   # Repair
   set next $out/round[expr {$round + 1}]
+  # Electrical repair, one corner a session: with the slow and fast corners
+  # loaded together, the fast scene's slews differed from its own session's,
+  # and the repair mended other nets than the eight scan_en pins over 320 ps.
   if {$electrical} {
-    session $next.electrical.log $flow/eco_repair.tcl [list ECO_INPUT $database ECO_SPEF $spef \
-      ECO_OUTPUT $next.electrical.odb ECO_SCENES $::env(ECO_ELECTRICAL_SCENES) ECO_CHECKS electrical]
-    set database $next.electrical.odb
-    set spef $next.electrical.spef
+    foreach scene $::env(ECO_ELECTRICAL_SCENES) {
+      set step $next.electrical.[lindex [split $scene :] 1]
+      session $step.log $flow/eco_repair.tcl [list ECO_INPUT $database ECO_SPEF $spef \
+        ECO_OUTPUT $step.odb ECO_SCENES $scene ECO_CHECKS electrical]
+      set database $step.odb
+      set spef $step.spef
+    }
   }
   session $next.setup.log $flow/eco_repair.tcl [list ECO_INPUT $database ECO_SPEF $spef \
     ECO_OUTPUT $next.setup.odb ECO_SCENES $::env(ECO_SETUP_SCENES) ECO_CHECKS "setup hold"]
@@ -85,7 +91,7 @@ file copy -force $database $output
 set report [open $out/eco.txt w]
 puts $report [format "runtime %d s, %d repair rounds" [expr {[clock seconds] - $start}] $round]
 for {set repair 1} {$repair <= $round} {incr repair} {
-  foreach step {electrical setup hold} {
+  foreach step [concat [lmap scene $::env(ECO_ELECTRICAL_SCENES) {string cat electrical. [lindex [split $scene :] 1]}] {setup hold}] {
     if {![file exists $out/round$repair.$step.txt]} continue
     set step_report [open $out/round$repair.$step.txt]
     puts $report "round $repair $step repair:\n[string trim [read $step_report]]"
