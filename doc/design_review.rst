@@ -470,8 +470,10 @@ so the clock distribution was planned again (plan, Clock tree and Port registers
 the root gates placed where their registers are and a budget by stage in place of DR-6's.
 The new plan was checked against the requirements and against the stage tables of routes
 7 and 8, measured at the slow corner on extracted parasitics, for faults in its budgets in
-every mode and corner. None of the covers below has been run yet. Each is to be run on the
-release 1.1 build and recorded in its run record, and until then every row stays open.
+every mode and corner. The stage tables of DR-14 and DR-15 have been run on the release
+1.1 build up to its routed database (run record of release 1.1). That build has not passed
+its timing ECO yet, so the sign-off and clock-report covers of DR-16 to DR-18 have not run,
+and those rows stay open.
 
 .. list-table::
    :header-rows: 1
@@ -496,7 +498,10 @@ release 1.1 build and recorded in its run record, and until then every row stays
        stage measured on route 7 or route 8.
      - The stage table of the new tree at the tree stage, at the global route and on the
        extracted database, against the budget (run record of release 1.1)
-     - to be run by release 1.1
+     - Run, budget missed: the gate stage of the latest sink is 42.2 ps at the tree stage,
+       61.8 ps at the global route and 56.5 ps extracted, against 45 ps, at the
+       burst-control gate, which drives eight branch buffers over 113 by 73 um; the other
+       gates' stages are within it
    * - DR-15
      - The trunk assumed faster spine stages than any measured. Three stages of 90 um
        within 110 ps need 36.7 ps each, while the BUFx24 stages measured with their wire
@@ -506,7 +511,9 @@ release 1.1 build and recorded in its run record, and until then every row stays
      - Two spine stages of about 125 um on M6 and M7, budgeted at 105 ps from route 8's
        49.7 ps for 147 um. The west gates then lead the east ones by about 50 ps, not 80.
      - The same stage table (run record of release 1.1)
-     - to be run by release 1.1
+     - Run, budget missed: the spine with its tap buffer is 221.9 ps at the tree stage,
+       142.0 ps at the global route and 129.1 ps extracted, against 105 ps; the tap, a
+       stage the budget does not have, is about 30 ps of it
    * - DR-16
      - In ``scan_shift`` the ``mac_clk`` and ``ldpc_clk`` pins are outputs whose hold
        counts from the mean ``scan_clk`` arrival at the registers, so each pin must arrive
@@ -522,7 +529,9 @@ release 1.1 build and recorded in its run record, and until then every row stays
      - Sign-off output hold in ``scan_shift`` at the slow and fast corners (slack check),
        and the clock report's forwarded-clock margins for both pins (``make
        clock-report``), on the release 1.1 database
-     - to be run by release 1.1
+     - Open: the sign-off run has not been made. On the routed database, func_25g at the
+       slow corner, ``mac_clk`` and ``ldpc_clk`` reach their pins 24.7 and 23.3 ps after
+       the mean
    * - DR-17
      - The port-register guard used the wrong mean. The command's port budgets and
        port-register window count from the mean clock arrival over all of the clock's
@@ -536,7 +545,9 @@ release 1.1 build and recorded in its run record, and until then every row stays
        way, and the rule for adding delay is keyed to it.
      - The clock report (``make clock-report``) and sign-off's clocks check, on the same
        release 1.1 database
-     - to be run by release 1.1
+     - Open: the clock report and the clocks check have not run. On the routed database,
+       func_25g at the slow corner, the port registers lie from -20.2 to +20.8 ps about
+       the all-register mean
    * - DR-18
      - The plan's PHY input hold margin of 7 ps (40 ps less 25 ps less 8 ps at 25G) was
        taken against the mean over the port registers, not the all-register mean from
@@ -546,4 +557,4 @@ release 1.1 build and recorded in its run record, and until then every row stays
        at 25G and 47 ps at 12.5G before the register's own hold time at the fast corner.
      - Sign-off input hold at the fast corner in ``func_25g`` and ``func_12g5`` (slack
        check), on the release 1.1 database
-     - to be run by release 1.1
+     - Open: the sign-off run has not been made

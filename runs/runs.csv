@@ -45,3 +45,6 @@ signoff-719f68d,719f68d,signoff,func_25g,9.779,0.0,1.272,,0,10088,59661,release-
 signoff-e2e-1c0b4f3,1c0b4f3,signoff,func_25g,9.779,0.0,1.272,0,0,10088,59661,release-1.0.rst
 eco-timing,027440d,eco,func_25g,0.1,0.0,3.5,,0,10075.4,59493,eco-timing.rst
 signoff-timing-eco,027440d,signoff,func_25g,0.089,,1.272,,,10075.4,59493,eco-timing.rst
+cts-11,1be70fa,cts,func_25g,10.5,0.0,10.0,,,10032.3,59761,release-1.1.rst
+grt-11,1be70fa,grt,func_25g,-0.2,-0.2,-1.6,0,,10143.7,60375,release-1.1.rst
+route-11,1be70fa,route,func_25g,,,,,0,10143.7,60375,release-1.1.rst

@@ -1,5 +1,5 @@
 Clock tree, second plan: trials at the tree stage and the global route
-=====================================================================
+======================================================================
 
 The second plan puts one root gate per region at its region's sink centroid, a spine of
 two BUFx24 stages east from the mux, and at most two buffer levels under each gate, with
@@ -24,7 +24,7 @@ Tree stage
     own buffers                                                                 436.6        52.7
 5   BUFx8 taps on the spine's row, gates back at their centroids                 420.7        48.6
 6   three spine stages in place of two                                           418.6        44.8
-7   two stages, skew padding to 60 ps rounded (the flow)                         420.7        63.8
+7   two stages, skew padding to 60 ps rounded (commit 1ee0a03)                  420.7        63.8
 ==  ==========================================================================  ===========  ====
 
 Trial 1 lost its time on the spine. An ICGx8DC's clock pin is 5.9 fF against a BUFx24's
@@ -113,13 +113,12 @@ sink in func_25g at the slow corner, on each stage's own parasitics (``runs/tree
 the extracted figures are on the routed database with the timing ECO's first extraction,
 since the ECO leaves the tree's nets alone):
 
-==========================  ==============  ==============  ==============
-Commit, padding at the tree  Tree stage      Global route    Extracted
-stage
-==========================  ==============  ==============  ==============
-1ee0a03, 60 ps              420.7 / 63.8    382.3 / 67.8    357.0 / 63.7
-1be70fa, 75 ps              420.7 / 79.1    368.9 / 54.2    343.3 / 49.9
-==========================  ==============  ==============  ==============
+=================  ==============  ==============  ==============
+Commit, padding    Tree stage      Global route    Extracted
+=================  ==============  ==============  ==============
+1ee0a03, 60 ps     420.7 / 63.8    382.3 / 67.8    357.0 / 63.7
+1be70fa, 75 ps     420.7 / 79.1    368.9 / 54.2    343.3 / 49.9
+=================  ==============  ==============  ==============
 
 Each cell gives the latest sink and the skew, in ps. From the tree stage to the extracted
 database the latest sink came 64 to 77 ps earlier, and from the global route 25 ps earlier
@@ -133,4 +132,4 @@ stage is the one besides the spine that is over its budget. The port registers l
 -20.2 to +20.8 ps about the register mean and the forwarded clocks 24.7 ps (``mac_clk``)
 and 23.3 ps (``ldpc_clk``) after it, where 1ee0a03 had ``ldpc`` registers 25.0 ps early and
 ``ldpc_clk`` 18.2 ps after the mean. Commit 1be70fa is release 1.1's tree
-(``runs/release-1.1.rst``).
+(``runs/release-1.1.rst``), though not yet signed off.

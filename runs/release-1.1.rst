@@ -1,0 +1,88 @@
+Release 1.1 build: the second clock plan
+========================================
+
+This build carries the second clock plan (plan, Clock tree, As built): 16 root gates at
+their regions' centres, each with a branch level and a leaf level under it, a two-stage
+spine on M6 and M7 with a tap buffer per gate, and delay only where skew, the port window
+or a forwarded clock needs it. Its timing ECO times every mode and corner as the sign-off
+command does (``runs/eco-timing.rst``).
+
+How far it got
+--------------
+
+The build folder started empty at commit 1be70fa, and one ``make -j4 signoff`` built
+synthesis, scan, floorplan, grid, placement, the clock tree, global routing and detailed
+routing on 24 December from 04:09:17 UTC. Every later attempt ran in the same folder, where
+make found those stages current, because no commit since 1be70fa changes an input of a
+stage before the ECO.
+
+==========================  ========  ====================================================
+Stage                       Ended     Figures
+==========================  ========  ====================================================
+synthesis                   04:10:08
+scan, floorplan, grid,      04:12:38
+global place
+placement                   04:20:51
+clock tree                  04:29:26  16 gates, 51 branch and 447 leaf buffers, 22 delay
+                                      buffers; 59,761 cells after its repair; setup
+                                      +10.5 ps slow, hold +10.0 ps fast (placement
+                                      estimate)
+global route                04:53:57  overflow 0; 103 hold buffers; setup -0.2 ps slow,
+                                      hold -1.6 ps (scan_shift, slow); spine nets 77% and
+                                      71% on M6 and M7
+detailed route              05:26:49  0 DRC and 0 antenna violations, 0 unrouted nets;
+                                      60,375 cells, 10,143.7 um2
+==========================  ========  ====================================================
+
+The timing ECO did not converge twice:
+
+- At 1be70fa its first timing found eight ``scan_en`` pins of the bank channels at up to
+  326.8 ps of slew at the fast corner against 320 ps, over no limit at the slow corner,
+  and the electrical repair ran at the slow corner only. Round 1 repaired hold (113 cells)
+  and the slow corner's slew, and left the eight pins. The run was stopped in round 2
+  (06:10), since that round could not change them.
+- Commit 33f8472 added the fast corner to the electrical repair, in the same session as
+  the slow one. With both corners loaded, the fast scene's slews differed from its own
+  session's: the repair listed two other nets (``_20510_``, ``net2946``) and in round 2
+  none, and the same eight pins read -6.8 ps at the round's timing. That run was stopped
+  in round 2 (06:56).
+- Commit 2b37ab5 runs the electrical repair in one session a corner. A fast-corner session
+  alone on round 1's database found the pins' net (``net3013``, 32 ``SE`` pins driven by
+  a BUFx16f) and split it with one buffer, routing 2 nets again with 0 DRC. The ECO was
+  started again from the routed database at 2b37ab5 at 07:10.
+
+No database of this build has been through finishing or the sign-off command yet, so
+release 1.0 (commit 1c0b4f3) stays the signed-off release.
+
+The clock tree
+--------------
+
+The latest ``core_clk`` sink in func_25g at the slow corner, with the stage table against
+the second plan's budget (``runs/tree-stages.tcl``; ``runs/release-1.1-tree-cts.txt`` and
+``runs/release-1.1-tree-grt.txt``). The extracted figures are on the routed database with
+the ECO's first extraction; the ECO leaves the tree's nets alone.
+
+======================  ======  ==========  ======  =========
+Stage                   Budget  Tree stage  Global  Extracted
+                                            route
+======================  ======  ==========  ======  =========
+head                    77      78.5        80.9    76.6
+spine, with its tap     105     221.9       142.0   129.1
+gate, with its net      45      42.2        61.8    56.5
+two levels below        88      78.1        84.2    81.1
+total (latest sink)     315     420.7       368.9   343.3
+skew                    65      79.1        54.2    49.9
+======================  ======  ==========  ======  =========
+
+On the extracted database the latest sink is 343.3 ps, under the specification's 350 ps
+(release 1.0: 400.7 ps), and the skew is 49.9 ps. The spine with its tap is 24.1 ps over
+its budget and the burst-control gate 11.5 ps over its, since that gate drives eight branch
+buffers over a region of 113 by 73 um. The port registers lie from -20.2 to +20.8 ps about
+the mean over all 11,378 ``core_clk`` registers (limit 25 ps), and ``mac_clk`` and
+``ldpc_clk`` reach their pins 24.7 and 23.3 ps after that mean (at least 18 ps). These
+figures are func_25g at the slow corner only; the clock report, which takes every corner
+and mode, has not run on this build.
+
+The tree stage predicted 420.7 ps and the global route 368.9 ps, so the extracted figure
+came 77 and 25 ps earlier; ``runs/tree-2.rst`` gives the same comparison for the build at
+1ee0a03, which padded to 60 ps and was stopped in its ECO.

@@ -23,87 +23,92 @@ the design review with the test or run that covers each case.
 
 ## Status
 
-**Release 1.0 is commit 1c0b4f3.** One `make -j4 signoff` at that commit, in this
-checkout with an empty build folder, built the block from synthesis to the filled GDS in
-3 h 19 min and gave **SIGNOFF PASS** (29 checks passed, 5 not applicable), and the
-hand-off views, rate switch, reset, scan shift, SLVT share and idle-power checks pass. One project check
-fails: the clock report, with core_clk insertion of 400.7 ps at the slow corner against
-350 ps. The block is signed off by the sign-off command, but this target of the
-specification is missed after three builds of the clock tree, and it stands in
-`signoff/pending` with its best figure, route 7's.
+**Release 1.0 is commit 1c0b4f3 and remains the signed-off release** (SIGNOFF PASS, 29
+passed; `runs/release-1.0.rst`). Its one open target is core_clk insertion at the slow
+corner, 400.7 ps against 350 ps.
 
-The third build (route 8, commit 0dda4a6) came to 438.7 ps and 127.3 ps of skew and failed
-the sign-off command, so the flow went back to release 1.0's, and this checkout's flow
-rebuilds route 7. `runs/route-8.rst` records that build, what it did to the trunk (the
-hub's output 11.8 ps earlier) and to the input branch (66 ps of wire on one net), and the
-global-route result of a copy of the input branch's root gate that a fourth build would
-take up.
+Release 1.1, the second clock plan, is built on `main` up to detailed routing but not yet
+signed off. One `make -j4 signoff` from an empty build folder at 1be70fa built every stage
+to detailed routing, and on that routed database the clock tree meets the insertion target:
+343.3 ps at the slow corner in func_25g (extracted, `runs/tree-stages.tcl`), skew 49.9 ps,
+port registers within 20.8 ps of the register mean and the forwarded clocks 23.3 and
+24.7 ps after it. Its timing ECO then did not converge, because eight `scan_en` pins were
+over the slew limit at the fast corner, which the ECO's electrical repair did not see, first
+because it ran at the slow corner only and then because it loaded both corners in one
+session. Commit 2b37ab5 repairs one corner a session, and the ECO is being run again on the
+same routed database. No release 1.1 database has been through finishing or the sign-off
+command, and the own checks have not run on it (`runs/release-1.1.rst`).
 
-The release database is route 7's: the end-to-end run at 1c0b4f3 (23 December, 19:37 to
-22:57 UTC) rebuilt it stage by stage with route 7's figures at every stage and the same
-sign-off figures to the last digit. Route 7 had first been built and signed off in steps
-at eff7237, whose flow files are 1c0b4f3's apart from the idle-power check (which now
-also runs on mutants 94 and 108) and `signoff/pending`. `runs/release-1.0.rst` gives the
-end-to-end run's stage times, the tool's summary lines and the own checks, and the
-earlier runs on route 7; `runs/route-7.rst` gives the build. `runs/signoff.csv` was
-renewed with `--record` on the end-to-end run's database. `make` ends with exit status 2
-on that run because the clock report fails, as the open row below says. Each run is
-listed in `runs/runs.csv`.
+Changed on `main` since release 1.0 (so `main` no longer rebuilds release 1.0; check out
+1c0b4f3 for that):
+- Clock tree (`flow/cts.tcl`, `flow/grt.tcl`): the second plan as built (plan, Clock
+  tree). core_clk insertion at the slow corner 343.3 ps on the routed database's
+  extraction (release 1.0: 400.7 ps).
+  The trials and the tree-stage, global-route and extracted figures of both builds are in
+  `runs/tree-2.rst`.
+- Timing ECO (`flow/eco_timing.tcl`, `flow/eco_repair.tcl`, `flow/scenes.tcl`,
+  `flow/backend.mk`): it reads the SEQ views with the clock gates' arcs as the sign-off
+  command reads them and the extracted SPEF before the constraints, so that its worst
+  setup and hold equal the command's within 0.05 ps in every mode and corner on release
+  1.0's database (`runs/eco-timing.rst`). Route 8's two hold misses, which the old ECO did
+  not see, are timed now. The electrical repair runs at the slow and the fast corner, one
+  session each.
+- Clock report (`flow/clock_report.tcl`): port registers are measured against the mean
+  over all core_clk registers (25 ps), and each forwarded-clock pin's lead over that mean
+  is printed and must be at least 18 ps, in both functional modes and scan_shift
+  (`runs/clock-report-2.rst`).
+- The idle-power check's mutant copies hold the root gates' region copies open with the
+  gates themselves.
+- The command's rtl check, which failed on route 8, was run twice on release 1.0's
+  netlists and passed both times; nothing on the project's side makes the two reads differ
+  (`runs/rtl-check.rst`). Route 8 had deleted the RTL's two forwarded-clock cells, and
+  release 1.1's tree keeps them as the forwarded clocks' leaf buffers.
 
 ![Routed and filled bsync, release 1.0 (route 7)](runs/route-7.png)
 
-Closed on release 1.0:
+Closed on release 1.0 (its database, 1c0b4f3):
 - Timing: setup +9.78 ps (func_25g, slow corner) and hold +1.27 ps (scan_shift, fast
-  corner), met in all three modes at every corner. The timing ECO on the routed database
-  converged in two rounds.
+  corner), met in all three modes at every corner.
 - Electrical: no slew, capacitance or fanout miss; worst slew 0.260 ns against 0.32 ns.
-  The 25 misses of route 6 were on two nets that case analysis holds constant in every
-  mode (`scan_mode` and `scan_en`). The resizer does not repair a constant net, so the ECO
-  frees both ports for an electrical repair of the failing nets alone.
-- Clock-pin slew: 50.9 ps at the typical corner against 60 ps. It was 110.7 ps, at two
-  leaves reaching 40 um into bank channel 4, and each leaf now has a buffer at its far
-  group.
-- Mutants 94 and 108 of the command's draw, which only hold the search or the input root
-  gate open and change nothing at the ports that the interface fixes, fail the
-  idle-power check in their netlist form: 33.77% and 37.65% of full load against 15%
-  (release 1.0's end-to-end run, `runs/release-1.0.rst`). By the RTL, the only other thing
-  they change is how soon a window whose start has passed opens, inside the four cycles
-  the interface allows. The command's mutants check counts them as survivors of the
-  bench, within its bar.
 - Function: bench 18 of 18, mutants 30 of 30 (18 of 20 in control), coverage 98.99% of
   lines and 97.72% of branches, gate-level bench 24 of 24 on both netlists, RTL check,
   equivalence, crossings, structure.
 - Layout: DRC, LVS, routing, parasitics, placement, power grid, macros, power, and the
   lock of the specification's limits.
-- Clock tree: skew 61.8 ps and port-register spread 17.1 ps at the slow corner; insertion
-  at the typical (318.4 ps) and fast (277.9 ps) corners; duty-cycle distortion at the mux
-  1.1 ps against 2 ps.
+- Clock tree: skew 61.8 ps, port registers 17.1 ps (the earlier measure, about the port
+  registers' own mean), duty-cycle distortion 1.1 ps.
 - Static IR drop: 1.87% on VDD (13.1 mV) against 2.5%.
-- Own checks:
-  - four-state reset: outputs known from 2,511.7 ps
-  - rate switch: on the RTL and with the slow and fast SDF, every phase at least 501.3 ps
-  - scan shift: all 16 chains, 3 lockup latches
-  - SLVT share: 2.49%
-  - idle power: 13.41% of full load
-  - hand-off views: load back in OpenROAD, OpenSTA and KLayout
+- Own checks: reset (outputs known from 2,511.7 ps), rate switch (every phase at least
+  501.3 ps), scan shift (16 of 16 chains), SLVT share 2.49%, idle power 13.41% (mutants 94
+  and 108 caught at 33.77% and 37.65%), hand-off views.
 
-Open (the row in `signoff/pending`):
-- Clock insertion at the slow corner: 400.7 ps against 350 ps, missed after three tree
-  builds (423.5, 400.7 and 438.7 ps at the slow corner); typical and fast pass.
+Open:
+- core_clk insertion at the slow corner: 400.7 ps against 350 ps on the signed-off
+  database (release 1.0). Release 1.1's routed database reads 343.3 ps, but it is not
+  signed off (`signoff/pending`).
+- Release 1.1: the ECO, finishing, the sign-off command, the clock report at every corner
+  and mode, the hand-off views, the own checks, `--record`, and one `make signoff` from an
+  empty folder at the release commit.
+- The design review's DR-16 to DR-18 covers (sign-off output and input hold, the clocks
+  check) need release 1.1's sign-off run.
 
-Weaknesses seen on the third tree build (route 8, set aside) and not followed up
-(`runs/route-8.rst`):
-- The ECO's own timing did not find two hold misses that the sign-off command found
-  there: -8.5 ps in scan_shift at the forwarded-clock output pins, and -3.8 ps at the
-  fast corner from `phy_data[18]` to a bank channel register. On release 1.0 the sign-off
-  command finds no hold miss.
-- The command's rtl check failed there with the same synthesis netlist, its RTL read
-  differing from release 1.0's; the cause was not looked into. It passes on release 1.0's
-  end-to-end run.
+Weaknesses seen and not followed up:
+- `flow/finish.tcl`'s timing report loads the slow and fast corners in one session. On
+  release 1.0 it read -42.7 ps of func_25g setup at the slow corner against the command's
+  +9.8 ps. The stage reports of `flow/timing_report.tcl` still read the kit's SEQ views
+  and the constraints before the parasitics, and `flow/cts_repair.tcl` loads two corners
+  in one session. The ECO and the sign-off command are the figures to read.
+- The tree stage pads for skew on the placement estimate, which takes wire slower than the
+  global route and extraction do, so the padding target (75 ps there) is set from these
+  two builds, not derived.
+- At the tree stage the SRAM clock pins came 2 to 31 ps after their channel registers'
+  mean, where release 1.0 clocked them about 20 ps before; hold repair takes up the
+  difference.
 
 Against the plan:
-- Size: 59,661 placed cells against the planned 50,000 at the lowest `CORR_TAPS`. The
-  plan gives the measured size by unit and stage; hold repair adds 4,125 cells.
+- Size: 59,661 placed cells on release 1.0 (60,375 at release 1.1's detailed route)
+  against the planned 50,000 at the lowest `CORR_TAPS`. The plan gives the measured size
+  by unit and stage.
 
 ## Targets and measured results
 
