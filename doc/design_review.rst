@@ -470,10 +470,8 @@ so the clock distribution was planned again (plan, Clock tree and Port registers
 the root gates placed where their registers are and a budget by stage in place of DR-6's.
 The new plan was checked against the requirements and against the stage tables of routes
 7 and 8, measured at the slow corner on extracted parasitics, for faults in its budgets in
-every mode and corner. The stage tables of DR-14 and DR-15 have been run on the release
-1.1 build up to its routed database (run record of release 1.1). That build has not passed
-its timing ECO yet, so the sign-off and clock-report covers of DR-16 to DR-18 have not run,
-and those rows stay open.
+every mode and corner. Every cover below was run on release 1.1 (run record of release
+1.1).
 
 .. list-table::
    :header-rows: 1
@@ -529,9 +527,9 @@ and those rows stay open.
      - Sign-off output hold in ``scan_shift`` at the slow and fast corners (slack check),
        and the clock report's forwarded-clock margins for both pins (``make
        clock-report``), on the release 1.1 database
-     - Open: the sign-off run has not been made. On the routed database, func_25g at the
-       slow corner, ``mac_clk`` and ``ldpc_clk`` reach their pins 24.7 and 23.3 ps after
-       the mean
+     - Partly met: sign-off's output hold passes in every mode; the clock report fails
+       ``mac_clk`` at the fast corner, 17.1 ps after the mean (17.6 ps in scan_shift)
+       against 18 ps, and passes ``ldpc_clk`` (21.1 ps)
    * - DR-17
      - The port-register guard used the wrong mean. The command's port budgets and
        port-register window count from the mean clock arrival over all of the clock's
@@ -545,9 +543,8 @@ and those rows stay open.
        way, and the rule for adding delay is keyed to it.
      - The clock report (``make clock-report``) and sign-off's clocks check, on the same
        release 1.1 database
-     - Open: the clock report and the clocks check have not run. On the routed database,
-       func_25g at the slow corner, the port registers lie from -20.2 to +20.8 ps about
-       the all-register mean
+     - Met: port registers within 20.8 ps of the all-register mean at every corner in
+       both functional modes (clock report), and sign-off's clocks check passes
    * - DR-18
      - The plan's PHY input hold margin of 7 ps (40 ps less 25 ps less 8 ps at 25G) was
        taken against the mean over the port registers, not the all-register mean from
@@ -557,4 +554,5 @@ and those rows stay open.
        at 25G and 47 ps at 12.5G before the register's own hold time at the fast corner.
      - Sign-off input hold at the fast corner in ``func_25g`` and ``func_12g5`` (slack
        check), on the release 1.1 database
-     - Open: the sign-off run has not been made
+     - Met: sign-off's hold check passes at the fast corner in both functional modes
+       (worst +1.99 ps)

@@ -48,3 +48,5 @@ signoff-timing-eco,027440d,signoff,func_25g,0.089,,1.272,,,10075.4,59493,eco-tim
 cts-11,1be70fa,cts,func_25g,10.5,0.0,10.0,,,10032.3,59761,release-1.1.rst
 grt-11,1be70fa,grt,func_25g,-0.2,-0.2,-1.6,0,,10143.7,60375,release-1.1.rst
 route-11,1be70fa,route,func_25g,,,,,0,10143.7,60375,release-1.1.rst
+eco-11,2b37ab5,eco,func_25g,12.3,0.0,2.0,,0,10153.6,60493,release-1.1.rst
+signoff-11,2b37ab5,signoff,func_25g,12.285,0.0,1.989,,0,10154,60493,release-1.1.rst

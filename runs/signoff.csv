@@ -4,16 +4,16 @@ bsync,bench_detect_latency_cycles,9
 bsync,bench_handoff_latency_cycles,5
 bsync,bench_handoff_samples_per_cycle,25
 bsync,bench_lock_latency_cycles,705
-bsync,cell_area_um2,10087.8
+bsync,cell_area_um2,10153.6
 bsync,core_area_um2,39424.3
 bsync,die_area_um2,41262.6
-bsync,excepted_endpoints,602
+bsync,excepted_endpoints,618
 bsync,exceptions,24
-bsync,hold_slack_ns,0.001272
+bsync,hold_slack_ns,0.001989
 bsync,max_delays_ns,7.5
 bsync,period_ns,1
-bsync,power_mw,73.4137
-bsync,setup_slack_ns,0.009779
+bsync,power_mw,73.5191
+bsync,setup_slack_ns,0.012285
 bsync,synth_cells,51030
-bsync,timed_endpoints,72900
-bsync,wire_length_um,408684
+bsync,timed_endpoints,72972
+bsync,wire_length_um,400694

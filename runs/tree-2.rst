@@ -132,4 +132,4 @@ stage is the one besides the spine that is over its budget. The port registers l
 -20.2 to +20.8 ps about the register mean and the forwarded clocks 24.7 ps (``mac_clk``)
 and 23.3 ps (``ldpc_clk``) after it, where 1ee0a03 had ``ldpc`` registers 25.0 ps early and
 ``ldpc_clk`` 18.2 ps after the mean. Commit 1be70fa is release 1.1's tree
-(``runs/release-1.1.rst``), though not yet signed off.
+(``runs/release-1.1.rst``).

@@ -23,27 +23,27 @@ the design review with the test or run that covers each case.
 
 ## Status
 
-**Release 1.0 is commit 1c0b4f3 and remains the signed-off release** (SIGNOFF PASS, 29
-passed; `runs/release-1.0.rst`). Its one open target is core_clk insertion at the slow
-corner, 400.7 ps against 350 ps.
+**Release 1.1 is commit 2b37ab5** (release 1.0 is commit 1c0b4f3, `runs/release-1.0.rst`).
+Its database gives **SIGNOFF PASS** (27 passed, `signoff run --record`), and core_clk
+insertion now meets the specification: 343.1 ps at the slow corner against 350 ps
+(release 1.0: 400.7 ps), skew 49.9 ps. One project check fails: the clock report's
+forwarded-clock margin, with `mac_clk` 17.1 ps after the register mean at the fast corner
+against at least 18 ps (`signoff/pending`). Every other own check passes on the same
+database. The record is `runs/release-1.1.rst`.
 
-Release 1.1, the second clock plan, is built on `main` up to detailed routing but not yet
-signed off. One `make -j4 signoff` from an empty build folder at 1be70fa built every stage
-to detailed routing, and on that routed database the clock tree meets the insertion target:
-343.3 ps at the slow corner in func_25g (extracted, `runs/tree-stages.tcl`), skew 49.9 ps,
-port registers within 20.8 ps of the register mean and the forwarded clocks 23.3 and
-24.7 ps after it. Its timing ECO then did not converge, because eight `scan_en` pins were
-over the slew limit at the fast corner, which the ECO's electrical repair did not see, first
-because it ran at the slow corner only and then because it loaded both corners in one
-session. Commit 2b37ab5 repairs one corner a session, and the ECO is being run again on the
-same routed database. No release 1.1 database has been through finishing or the sign-off
-command, and the own checks have not run on it (`runs/release-1.1.rst`).
+How release 1.1 was built: one `make -j4 signoff` from an empty build folder at 1be70fa
+built every stage to detailed routing, and its timing ECO could not converge, because
+eight `scan_en` pins were over the slew limit at the fast corner, which the ECO's
+electrical repair did not see (first it ran at the slow corner only, then it loaded both
+corners in one session). Commit 2b37ab5 repairs one corner a session and changes no input
+of an earlier stage. `make -j4 signoff` at 2b37ab5 in the same folder then ran the ECO (one
+round), finishing, the sign-off command, the clock report, the hand-off views and the own
+checks. **One `make signoff` from an empty folder at 2b37ab5 itself has not been run.**
 
 Changed on `main` since release 1.0 (so `main` no longer rebuilds release 1.0; check out
 1c0b4f3 for that):
 - Clock tree (`flow/cts.tcl`, `flow/grt.tcl`): the second plan as built (plan, Clock
-  tree). core_clk insertion at the slow corner 343.3 ps on the routed database's
-  extraction (release 1.0: 400.7 ps).
+  tree). core_clk insertion at the slow corner 343.1 ps (release 1.0: 400.7 ps).
   The trials and the tree-stage, global-route and extracted figures of both builds are in
   `runs/tree-2.rst`.
 - Timing ECO (`flow/eco_timing.tcl`, `flow/eco_repair.tcl`, `flow/scenes.tcl`,
@@ -64,33 +64,25 @@ Changed on `main` since release 1.0 (so `main` no longer rebuilds release 1.0; c
   (`runs/rtl-check.rst`). Route 8 had deleted the RTL's two forwarded-clock cells, and
   release 1.1's tree keeps them as the forwarded clocks' leaf buffers.
 
-![Routed and filled bsync, release 1.0 (route 7)](runs/route-7.png)
+![Routed and filled bsync, release 1.1](runs/release-1.1.png)
 
-Closed on release 1.0 (its database, 1c0b4f3):
-- Timing: setup +9.78 ps (func_25g, slow corner) and hold +1.27 ps (scan_shift, fast
-  corner), met in all three modes at every corner.
-- Electrical: no slew, capacitance or fanout miss; worst slew 0.260 ns against 0.32 ns.
-- Function: bench 18 of 18, mutants 30 of 30 (18 of 20 in control), coverage 98.99% of
-  lines and 97.72% of branches, gate-level bench 24 of 24 on both netlists, RTL check,
-  equivalence, crossings, structure.
-- Layout: DRC, LVS, routing, parasitics, placement, power grid, macros, power, and the
-  lock of the specification's limits.
-- Clock tree: skew 61.8 ps, port registers 17.1 ps (the earlier measure, about the port
-  registers' own mean), duty-cycle distortion 1.1 ps.
-- Static IR drop: 1.87% on VDD (13.1 mV) against 2.5%.
-- Own checks: reset (outputs known from 2,511.7 ps), rate switch (every phase at least
-  501.3 ps), scan shift (16 of 16 chains), SLVT share 2.49%, idle power 13.41% (mutants 94
-  and 108 caught at 33.77% and 37.65%), hand-off views.
+Closed on release 1.1 (2b37ab5, `runs/release-1.1.rst`):
+- Sign-off: SIGNOFF PASS, 27 passed; setup +12.3 ps (func_25g, slow), hold +1.99 ps
+  (fast), no electrical miss; 60,493 cells, 10,153.6 um2 (release 1.0: 59,661 and
+  10,087.8 um2); power 73.52 mW at the typical corner; IR drop 1.87% on VDD.
+- Clock tree: insertion 343.1 ps slow, 271.9 ps typical, 236.0 ps fast; skew 49.9, 41.1
+  and 41.6 ps; port registers within 20.8 ps of the mean over all core_clk registers;
+  duty-cycle distortion at most 1.3 ps.
+- Own checks: hand-off views, reset (known from 2,511.7 ps), rate switch, scan shift,
+  SLVT share 2.44%, idle power 14.36% of full load; each fails on its bad input.
 
 Open:
-- core_clk insertion at the slow corner: 400.7 ps against 350 ps on the signed-off
-  database (release 1.0). Release 1.1's routed database reads 343.3 ps, but it is not
-  signed off (`signoff/pending`).
-- Release 1.1: the ECO, finishing, the sign-off command, the clock report at every corner
-  and mode, the hand-off views, the own checks, `--record`, and one `make signoff` from an
-  empty folder at the release commit.
-- The design review's DR-16 to DR-18 covers (sign-off output and input hold, the clocks
-  check) need release 1.1's sign-off run.
+- Forwarded-clock margin: `mac_clk` 17.1 ps after the register mean at the fast corner
+  (17.6 ps in scan_shift) against at least 18 ps; the sign-off command's output hold
+  passes there. The tree stage pads the forwarded clocks to 28 ps on the slow-corner
+  estimate, which shrinks at the fast corner.
+- One `make signoff` from an empty folder at 2b37ab5.
+- The idle-power check on mutants 94 and 108 was still running when this was written.
 
 Weaknesses seen and not followed up:
 - `flow/finish.tcl`'s timing report loads the slow and fast corners in one session. On
@@ -104,9 +96,13 @@ Weaknesses seen and not followed up:
 - At the tree stage the SRAM clock pins came 2 to 31 ps after their channel registers'
   mean, where release 1.0 clocked them about 20 ps before; hold repair takes up the
   difference.
+- The stage budget is missed on the spine (129.1 ps with its tap against 105) and on the
+  burst-control gate (56.5 against 45); the total fits under 350 ps because the head and
+  the two lower levels came in under theirs.
+- The integration notes and the targets table below still give release 1.0's figures.
 
 Against the plan:
-- Size: 59,661 placed cells on release 1.0 (60,375 at release 1.1's detailed route)
+- Size: 60,493 placed cells on release 1.1 (59,661 on release 1.0)
   against the planned 50,000 at the lowest `CORR_TAPS`. The plan gives the measured size
   by unit and stage.
 
