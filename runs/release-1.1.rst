@@ -105,8 +105,9 @@ Own checks
   forwarded clocks to 28 ps after the mean on the slow-corner estimate, and at the fast
   corner that lead shrinks with every other delay.
 - Hand-off views: pass. Reset: pass, outputs known from 2,511.7 ps. Rate switch: pass.
-  Scan shift: pass. SLVT share: 2.44%. Idle power: 14.36% of full load against 15%, and
-  the bad input fails as it must. Each check also failed on its bad input.
+  Scan shift: pass. SLVT share: 2.44%. Idle power: 14.36% of full load against 15%; the
+  bad input and mutants 94 and 108 (34.17% and 37.64%) fail as they must. ``make`` ended
+  with status 2 (clock report, and the command's record check before ``--record``). Each check also failed on its bad input.
 
 The clock tree
 --------------

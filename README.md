@@ -74,7 +74,10 @@ Closed on release 1.1 (2b37ab5, `runs/release-1.1.rst`):
   and 41.6 ps; port registers within 20.8 ps of the mean over all core_clk registers;
   duty-cycle distortion at most 1.3 ps.
 - Own checks: hand-off views, reset (known from 2,511.7 ps), rate switch, scan shift,
-  SLVT share 2.44%, idle power 14.36% of full load; each fails on its bad input.
+  SLVT share 2.44%, idle power 14.36% of full load (mutants 94 and 108, with every region
+  copy of their gate held open, caught at 34.17% and 37.64%); each fails on its bad input.
+  `make` ended with status 2 because the clock report and the command's record check
+  (against release 1.0's record) failed.
 
 Open:
 - Forwarded-clock margin: `mac_clk` 17.1 ps after the register mean at the fast corner
@@ -82,7 +85,6 @@ Open:
   passes there. The tree stage pads the forwarded clocks to 28 ps on the slow-corner
   estimate, which shrinks at the fast corner.
 - One `make signoff` from an empty folder at 2b37ab5.
-- The idle-power check on mutants 94 and 108 was still running when this was written.
 
 Weaknesses seen and not followed up:
 - `flow/finish.tcl`'s timing report loads the slow and fast corners in one session. On
