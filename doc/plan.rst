@@ -612,8 +612,10 @@ its budget in the trials recorded in the run records (clock tree, second plan).
   The placement estimate there takes wire slower than the global route does, so unpadded
   wire-heavy paths gain on padded ones later. The tree stage therefore pads only the gates
   more than 75 ps ahead of the latest sink. Port registers are padded to within 15 ps of the
-  register mean and the forwarded-clock buffers to 28 ps after it, which leaves 10 ps to
-  each sign-off figure.
+  register mean and the forwarded-clock buffers to 40 ps after it. The port window leaves
+  10 ps to its sign-off figure. The forwarded clocks' 40 ps is judged at the slow corner,
+  where release 1.1's tree (padded to 28 ps) left mac_clk 17.1 ps after the mean at the
+  fast corner against 18: a lead made of delay cells shrinks with them there.
 
 Each bank was to be clocked no later than its channel registers. The SRAM model asks for
 50 ps of hold on every input, and a bank clocked after its registers needs that much more

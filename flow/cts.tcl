@@ -887,9 +887,17 @@ proc clock_pin {inst} {
 #   at the global route, 15 ps after the unpadded ones, with 68 ps of skew;
 # - port registers: each phy, mac and ldpc port register at most 15 ps ahead
 #   of the mean over all core_clk registers (25 ps at sign-off);
-# - forwarded clocks: each port buffer's output at least 28 ps after that mean
-#   (8 ps of hold uncertainty and 10 ps of margin at sign-off, plus 10 ps).
+# - forwarded clocks: each port buffer's output at least 40 ps after that mean
+#   here. Sign-off wants 18 ps at every corner (8 ps of hold uncertainty and
+#   10 ps of margin). This estimate is at the slow corner, and a lead made of
+#   delay cells shrinks with them at the fast one: release 1.1's mac_clk read
+#   +29.4 ps here (one delay buffer) and +17.1 ps extracted at the fast corner,
+#   where a delay buffer gives about 11 ps against 18. At 40 ps it gets one
+#   more. ldpc_clk read +46.7 ps here and +21.1 ps extracted at the fast corner,
+#   its lead being mostly the wire to the east edge, which this estimate takes
+#   slower than extraction; it needs none.
 set delay_cell [master BUFx2_ASAP7_75t_SL]
+set forward_lead 40.0
 set delay_step 18.0
 set port_registers [get_cells [concat \
   [get_fanout -flat -from [get_ports phy_data*] -endpoints_only -only_cells] \
@@ -984,7 +992,7 @@ for {set round 0} {$round < 6} {incr round} {
   }
   foreach buffer $forward_buffers {
     set time [late_arrival [get_pins [$buffer getName]/Y]]
-    set need [expr {$mean + 28.0 - $time}]
+    set need [expr {$mean + $forward_lead - $time}]
     set steps [expr {int(ceil($need / $delay_step))}]
     if {$steps > 0} {
       add_delay [$buffer findITerm A] $steps
