@@ -8,26 +8,28 @@ and has its scan pins on the south edge. The ports and registers are specified i
 interface specification, and the sizes and budgets behind the figures below are derived in
 the plan.
 
-This note describes release 1.0. The sign-off command gives SIGNOFF PASS on its database;
-one target of the specification, core_clk insertion at the slow corner, is missed (see
-the table). Every measured figure in this note is listed with the run that
-gave it under `Measured figures`_ at the end, and figures that will move with the next run
-are not repeated in the text. The table comes from release 1.0 (route 7, the database of
-a build that started empty, and the ``make -j4 signoff`` on it). The SRAM views are
-typical-only models, so every figure whose path or power goes through an SRAM is an
-estimate, and the table marks each one.
+This note describes release 1.1. The sign-off command gives SIGNOFF PASS on its database,
+and ``core_clk`` meets the specification's insertion and skew targets at every corner. One
+of the project's own checks fails, since at the fast corner ``mac_clk`` reaches its pin
+too soon after the port reference (see `Clock tree`_). The measured clock figures are in
+the table under `Clock tree`_ and the other results under `Measured figures`_ at the end,
+each with the run that gave it. Both tables come from release 1.1, the
+``make -j4 signoff`` at commit RELEASE_COMMIT and the checks run on its database. The SRAM
+views are typical-only models, so every figure whose path or power goes through an SRAM is
+an estimate, and the table marks each one.
 
 Placing the block
 -----------------
 
 The outline is 285.12 by 144.72 um, with the core 2.16 um inside it on every side. The
-block's rows, taps and power grid end about 2.15 um inside the outline, and the margin
-holds only the signal pins and their routing. The views were checked in orientation R0. Each instance goes on
-the chip with its origin on a multiple of 0.048 um in both directions, so that its pins,
-which sit on the M4 and M5 tracks (0.048 um pitch, 0.012 um offset), stay on the chip's
-tracks. A copy flipped north to south keeps its PHY and decoder edges but needs its
-origin 0.024 um off that grid in y to keep the west and east pins on track. It has not
-been tried.
+block's rows and taps lie within the core, and its power grid ends 2.15 um inside the
+outline on the north, south and west edges and 4.5 um inside on the east edge. The margin
+holds only the signal pins and their routing. The views were checked in orientation R0.
+Each instance goes on the chip with its origin on a multiple of 0.048 um in both
+directions, so that its pins, which sit on the M4 and M5 tracks (0.048 um pitch, 0.012 um
+offset), stay on the chip's tracks. A copy flipped north to south keeps its PHY and
+decoder edges but needs its origin 0.024 um off that grid in y to keep the west and east
+pins on track. It has not been tried.
 
 .. list-table::
    :header-rows: 1
@@ -40,13 +42,14 @@ been tried.
    * - West
      - M4
      - 102
-     - ``rx_clk25`` and ``rx_clk12`` together at y = 86.2 um, level with the top of the
-       bank row, and ``phy_data[99:0]`` from y = 41 to 75 um
+     - ``rx_clk25`` and ``rx_clk12`` together at y = 86.2 and 87.1 um, level with the top
+       of the bank row, and ``phy_data[99:0]`` from y = 43.8 to 72.5 um
    * - North
      - M5
      - 205
      - ``core_rst_n``, ``mac_clk``, ``mac_tb_sync``, ``mac_desc_*``, ``mac_stat_*``,
-       ``aclk``, ``aresetn`` and ``s_axi_*``, mostly from x = 157 to 284 um
+       ``aclk``, ``aresetn`` and ``s_axi_*`` from x = 170 to 284 um, except
+       ``s_axi_rresp[0]`` and ``s_axi_bresp[0]`` (tied low) at x = 15.5 and 18.3 um
    * - East
      - M4
      - 111
@@ -122,24 +125,126 @@ Connections and timing budgets
      - 2,000 ps max, 0 min in ``scan_shift``
      - the same
 
-A budget is the part of the period that the chip may use outside the block: an input
-delay for inputs and an output delay for outputs. The PHY, AXI and scan budgets count from
-the clock's arrival at the block's registers, so the chip must deliver the rate clocks to
-the PHY's launch registers late by the block's insertion delay (the ``core_clk`` register
-arrival in the table of measured figures), or count the difference against the budget.
-The MAC and LDPC budgets count from the forwarded clock at the block's pin, which already
-carries that delay. The margin that each interface keeps inside the block beyond its
-budget is in the table of measured figures.
+A budget is the part of the period that the chip may use outside the block: an input delay
+for inputs and an output delay for outputs. The PHY, AXI and scan budgets count from the
+mean clock arrival over all of the clock's registers in the block, which we call the port
+reference. The chip must therefore deliver the rate clocks to the PHY's launch registers
+late by the ``core_clk`` port reference (see `Clock tree`_), or count the difference
+against the budget. The AXI budgets count from the mean ``aclk`` register arrival in the
+table of measured figures. The MAC and LDPC budgets count from the forwarded clock at the
+block's pin, which already carries the tree's delay. The margin that each interface keeps
+inside the block beyond its budget is in the table of measured figures.
 
 Both rate clocks must run whenever the PHY is up. They come from the same PHY PLL, at
 995.328 and 497.664 MHz. ``aclk`` runs at 500 MHz from the SoC fabric, asynchronous to
 the rest. In functional use ``scan_mode``, ``scan_en`` and ``scan_clk`` are held low.
 
+Clock tree
+----------
+
+Both rate clocks enter on the west edge and meet in the glitch-free mux beside their pins.
+From the mux, ``core_clk`` runs east along the top of the bank row on a spine of two
+buffer stages, routed on M6 and M7. Sixteen tap buffers on the spine feed the tree's
+roots, which are fifteen clock gates (ICGx8DC), one for each region of registers, and the
+ungated branch. Under each root there are two buffer levels, a branch and a leaf, down to
+the registers and SRAM clock pins. Six gates, five of them on the spine's first stage, have
+delay buffers ahead of them (21 in all), so that the skew stays inside its target.
+
+The specification's targets, 350 ps of insertion delay and 80 ps of skew, count from the
+rate-clock pin to every ``core_clk`` register and SRAM clock pin. The port budgets count
+from the port reference instead, the mean arrival over all ``core_clk`` registers. The
+sign-off command uses the same mean for its port budgets and for its window on the port
+registers, and the hand-off SDC names registers near it as reference pins. For example, in
+``func_25g`` at the slow corner a ``phy_data`` bit may reach the block's pin up to 400 ps
+after the port reference, which is about 689 ps after the ``rx_clk25`` edge at the pin.
+
+Each forwarded clock must reach its pin at least 18 ps after the port reference (8 ps of
+hold uncertainty and 10 ps of margin), in the functional modes and in ``scan_shift``. In
+``scan_shift`` the reference is the mean ``scan_clk`` arrival over all registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 10 20 18 18
+
+   * - Mode, corner
+     - Insertion
+     - Skew
+     - Port reference (mean register arrival)
+     - ``mac_clk`` after it
+     - ``ldpc_clk`` after it
+   * - ``func_25g``, slow
+     - 343.1 ps
+     - 49.9 ps
+     - 288.8 ps
+     - 24.7 ps
+     - 23.3 ps
+   * - ``func_25g``, typical
+     - 271.9 ps
+     - 41.1 ps
+     - 226.3 ps
+     - 20.1 ps
+     - 22.3 ps
+   * - ``func_25g``, fast
+     - 236.0 ps
+     - 41.6 ps
+     - 193.6 ps
+     - 17.1 ps
+     - 21.1 ps
+   * - ``func_12g5``, slow
+     - 343.2 ps
+     - 49.9 ps
+     - 289.9 ps
+     - 24.7 ps
+     - 23.3 ps
+   * - ``func_12g5``, typical
+     - 272.4 ps
+     - 41.1 ps
+     - 227.6 ps
+     - 20.1 ps
+     - 22.3 ps
+   * - ``func_12g5``, fast
+     - 236.6 ps
+     - 41.6 ps
+     - 195.0 ps
+     - 17.1 ps
+     - 21.1 ps
+   * - ``scan_shift``, slow
+     - not measured
+     - not measured
+     - 391.6 ps
+     - 24.9 ps
+     - 23.6 ps
+   * - ``scan_shift``, typical
+     - not measured
+     - not measured
+     - 310.2 ps
+     - 20.5 ps
+     - 22.7 ps
+   * - ``scan_shift``, fast
+     - not measured
+     - not measured
+     - 268.0 ps
+     - 17.6 ps
+     - 21.5 ps
+
+The figures come from release 1.1's clock report on the final database with its extracted
+parasitics. Insertion is the latest sink and skew the spread between the earliest and the
+latest. The clock report measures them in the functional modes only, so for ``scan_shift``
+they are not measured in this build. At the fast corner ``mac_clk`` falls short of its
+18 ps in every mode, and the clock report fails there. Its lead is made of delay cells,
+which shrink at the fast corner with everything else, while the tree is padded on a
+slow-corner estimate. The sign-off command's hold checks, at the output pins as elsewhere,
+still pass in every mode at the fast corner (see the table of measured figures).
+
 Forwarded clocks
 ----------------
 
-``mac_clk`` and ``ldpc_clk`` are ``core_clk``, forwarded from the block's clock tree to the
-north and east edges. ``core_clk`` runs from ``rx_clk25`` for 25G bursts and from
+``mac_clk`` and ``ldpc_clk`` are ``core_clk``, forwarded to the north and east edges from
+the tree's ungated branch. Both leave the tree at the leaf level, through the RTL's own
+forwarded-clock buffers (``u_clocks.u_mac_clk`` and ``u_clocks.u_ldpc_clk``) under one
+branch buffer, and each reaches its pin through an output buffer. ``mac_clk`` also passes
+one delay buffer. No clock gate lies on their path, so they run whenever ``core_clk`` runs,
+with or without an open window. ``core_clk`` runs from ``rx_clk25`` for 25G bursts and from
 ``rx_clk12`` for 12.5G bursts, and it stops for up to 8 ``rx_clk12`` cycles (about 16 ns)
 while the block switches between them. Every port on the MAC and decoder sides is launched
 and captured on the rising edge of its forwarded clock, and the port budgets count from
@@ -151,13 +256,13 @@ either interface while ``core_clk`` is held, so a descriptor presented by the MA
 lost and no stream word is sent. A MAC that runs its scheduler on a clock of its own needs
 its own crossing behind the interface registers, for example an asynchronous FIFO.
 
-Each forwarded clock leaves the block between about 295 ps (fast corner) and 430 ps (slow
-corner) after the rate clock's edge at the block's pin. Its falling edge comes later than
-its rising edge, so the high phase at the pin is longer than the rate clock's. Both
-figures are in the table of measured figures, and no port uses the falling edge. In chip
-timing, each forwarded clock is a generated clock on the instance's pin, whose master is
-the mode's rate clock at the instance's pin (``rx_clk25`` in ``func_25g``, ``rx_clk12``
-in ``func_12g5``):
+At the pin load used for the models, each forwarded clock's rising edge leaves the block
+between about 223 ps (fast corner) and 330 ps (slow corner) after the rate clock's edge at
+the block's pin. Its falling edge comes later than its rising edge, so the high phase at
+the pin is longer than the rate clock's. Both figures are in the table of measured
+figures, and no port uses the falling edge. In chip timing, each forwarded clock is a
+generated clock on the instance's pin, whose master is the mode's rate clock at the
+instance's pin (``rx_clk25`` in ``func_25g``, ``rx_clk12`` in ``func_12g5``):
 
 ::
 
@@ -310,7 +415,7 @@ Scan
 
 In ``scan_shift`` mode (``scan_mode`` high), ``core_clk`` and every register clock run from
 ``scan_clk`` at up to 200 MHz, resets are held off, and the clock gates are open while
-``scan_en`` is high. The block's 11,546 scan flops form 16 chains of 721 to 725 flops, from
+``scan_en`` is high. The block's 11,546 scan flops form 16 chains of 721 or 722 flops, from
 ``scan_in[i]`` to ``scan_out[i]`` on the south edge. They invert the data in places, so a
 shift test compares against each chain's own order and polarity. Leaving scan mode is not
 glitch-free, so a core reset must follow it, and the rate clocks must be low or running
@@ -337,8 +442,8 @@ The block is held to a static drop of 2.5% per rail at the typical corner, 17.5 
 the chip the grid drops further between the bumps and those pins, and the two drops add.
 The chip's grid therefore gets its total budget less the block's 2.5%. For example, a chip
 that allows 5% from bump to transistor leaves 2.5% for its own grid down to each block's
-pins. The block does not meet its share yet. Its measured drop, worst at the upper
-shift-table SRAM in the north-east corner, is in the table of measured figures.
+pins. The block meets its share. Its measured drop, worst at the upper shift-table SRAM in
+the north-east corner, is in the table of measured figures.
 
 The drop figure is computed at the power of the ``workload25`` run at the typical corner.
 It assumes 3.5 mW for each of the eight 256x128 banks and 0.6 mW for each of the three
@@ -380,7 +485,7 @@ count from them. ``aclk`` (2,000 ps, setup uncertainty 40 ps) is asynchronous to
 It crosses into ``core_clk`` only through the register bridge and the reset synchronizers,
 and each crossing has a ``set_max_delay`` bound with its hold check set false. Hold
 uncertainty is 8 ps on every clock. The timing corners are SS (0.63 V, 100 C), TT (0.7 V,
-25 C) and FF (0.77 V, 25 C), with 5% on-chip variation, and the SRAMs' delays take a
+25 C) and FF (0.77 V, 0 C), with 5% on-chip variation, and the SRAMs' delays take a
 further 10% because their views are typical-only.
 
 At the chip, each instance can run at either rate on its own. The eight instances share no
@@ -453,7 +558,7 @@ arc are those that nothing times in function: ``scan_mode`` and ``scan_en``, hel
 reads, and ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``, which are tied low.
 
 Each forwarded-clock arc has one value for each load, the late one. Its early arrival is
-about 13% shorter (see the table of measured figures), and a model cannot hold both, so
+about 16% shorter (see the table of measured figures), and a model cannot hold both, so
 hold on the MAC and LDPC interfaces must be checked flat, on the netlist and SPEF, or with
 that difference taken as margin.
 
@@ -492,9 +597,6 @@ What was not checked
 - No chip has been built with the views. The abstract, the models and the GDS have not
   been placed, routed, timed or verified at a top, and neither abutment of the chip's
   cells to the outline nor a block beside the PHY and the decoder has been tried.
-- ``rx_clk25`` and ``rx_clk12`` are placed with their centre on the west edge, so their
-  M4 pin shapes reach 0.12 um outside the outline, in the abstract and in the GDS. The
-  hand-off check fails on them until the pin placement is moved inward.
 - The models have not been compared with flat timing of the block at a top. They time the
   forwarded clocks with the late value only, and they have no arc for the reset's direct
   path from ``core_rst_n`` to ``mac_desc_ready``, which is bounded inside the block.
@@ -502,18 +604,13 @@ What was not checked
   have no worst and best parasitics of their own.
 - The SRAM views are typical-only, so every timing, power and drop figure through an SRAM
   is an estimate, and the GDS has no layout for them.
-- core_clk insertion at the slow corner is 400.7 ps against the specification's 350 ps
-  (the clock report); the sign-off command passes, since it does not judge insertion
-  against that target. A chip that budgets its own clock for 350 ps of block insertion
-  has to allow about 51 ps more at the slow corner.
 
 Measured figures
 ----------------
 
-Each figure names the run that gave it. release 1.0 is the ``make -j4 signoff`` at
-commit 1c0b4f3 from an empty build folder, whose database is route 7's (sign-off, clock
-report, hand-off and the own checks);
-route 5 is an earlier build. An estimate rests on the SRAMs' typical-only views.
+Each figure names the run that gave it. Release 1.1 is the ``make -j4 signoff`` at commit
+RELEASE_COMMIT, with the sign-off command, the clock report, the hand-off views and the
+own checks run on its database. An estimate rests on the SRAMs' typical-only views.
 
 .. list-table::
    :header-rows: 1
@@ -524,63 +621,56 @@ route 5 is an earlier build. An estimate rests on the SRAMs' typical-only views.
      - Run
    * - Outline, die and core
      - 285.12 x 144.72 um (41,262.6 um2), core 280.80 x 140.40 um
-     - release 1.0
+     - release 1.1
    * - Cells, area
-     - 59,661 placed cells, 10,087.8 um2 of cells and 11,499.2 um2 of macros
-     - release 1.0
+     - 60,493 placed cells, 10,153.6 um2 of cells and 11,499.2 um2 of macros
+     - release 1.1
    * - Setup slack, slow corner
-     - func_25g +9.78 ps, func_12g5 +175.8 ps, scan_shift +280.1 ps
-     - release 1.0
+     - func_25g +12.29 ps, func_12g5 +180.2 ps, scan_shift +294.3 ps
+     - release 1.1
    * - Hold slack, fast corner
-     - met in all three modes, worst +1.27 ps (scan_shift)
-     - release 1.0
+     - met in all three modes, worst +1.99 ps (the same in every mode)
+     - release 1.1
    * - Setup and hold slack of the hand-off SDC with the netlist and SPEF, slow corner
-     - func_25g +9.8 and +28.5 ps; func_12g5 +175.8 and +28.5 ps; scan_shift +280.0 and
-       +21.1 ps
-     - release 1.0
+     - func_25g +12.3 and +24.3 ps; func_12g5 +180.2 and +24.3 ps; scan_shift +294.1 and
+       +17.6 ps
+     - release 1.1
    * - Interface margin beyond the budget, func_25g, slow corner, setup and hold
-     - ``phy_data`` 259.2 and 145.7 ps; MAC inputs 117.6 and 186.5 ps; MAC outputs 126.0 and
-       100.3 ps; LDPC outputs 324.7 and 52.6 ps; AXI inputs 717.6 and 60.5 ps; AXI outputs
-       590.7 and 237.0 ps
-     - release 1.0
+     - ``phy_data`` 294.2 and 111.8 ps; MAC inputs 70.0 and 217.4 ps; MAC outputs 129.3 and
+       94.3 ps; LDPC outputs 337.7 and 47.2 ps; AXI inputs 760.0 and 36.3 ps; AXI outputs
+       653.0 and 149.4 ps
+     - release 1.1
    * - Interface margin beyond the budget, func_12g5, slow corner, setup
-     - ``phy_data`` 829.2 ps; MAC inputs 537.6 ps; MAC outputs 546.0 ps; LDPC outputs
-       844.7 ps
-     - release 1.0
-   * - ``core_clk`` register arrival from the rate-clock pin, mean, func_25g
-     - 344.9 ps slow, 273.7 ps typical, 236.4 ps fast
-     - release 1.0, sign-off command
+     - ``phy_data`` 864.2 ps; MAC inputs 490.0 ps; MAC outputs 549.3 ps; LDPC outputs
+       857.7 ps
+     - release 1.1
    * - ``aclk`` register arrival from its pin, mean
-     - 102.7 ps slow, 77.3 ps typical, 64.3 ps fast
-     - release 1.0, sign-off command
-   * - ``core_clk`` insertion and skew, slow corner
-     - 400.7 ps (limit 350, missed) and 61.8 ps (limit 80); typical 318.4 and 46.6 ps, fast
-       277.9 and 40.6 ps
-     - release 1.0, clock report
+     - 103.6 ps slow, 78.0 ps typical, 64.9 ps fast
+     - release 1.1, sign-off command
    * - Forwarded clocks' falling edge after their rising edge's latency, func_25g, late
-     - ``mac_clk`` 31.5 ps slow, 21.4 ps typical, 16.3 ps fast; ``ldpc_clk`` 33.0, 22.6 and
-       17.3 ps
-     - release 1.0, hand-off models
+     - ``mac_clk`` 24.9 ps slow, 16.1 ps typical, 11.5 ps fast; ``ldpc_clk`` 25.0, 17.7 and
+       13.6 ps
+     - release 1.1, hand-off models
    * - ``mac_clk`` and ``ldpc_clk`` at the pin's load used for the Liberty models (the
        models' clock paths), func_25g, rising late and early, falling late
-     - ``mac_clk`` 393.5, 331.4 and 425.0 ps slow, 313.5, 265.6 and 334.9 ps typical,
-       270.6, 229.6 and 286.9 ps fast; ``ldpc_clk`` 394.3, 332.0 and 427.3 ps slow,
-       315.9, 267.7 and 338.5 ps typical, 273.9, 232.5 and 291.2 ps fast
-     - release 1.0, hand-off models
+     - ``mac_clk`` 329.8, 275.8 and 354.7 ps slow, 259.9, 218.3 and 276.0 ps typical,
+       223.0, 187.3 and 234.5 ps fast; ``ldpc_clk`` 329.3, 275.6 and 354.3 ps slow,
+       263.1, 221.4 and 280.8 ps typical, 228.0, 191.9 and 241.6 ps fast
+     - release 1.1, hand-off models
    * - Rate switch
      - every core_clk phase at least 501.3 ps with the slow SDF and 501.5 ps with the
-       fast SDF (486.7 ps on route 5), switches within 3.19 ``rx_clk12`` cycles
-     - release 1.0, rate-switch bench
+       fast SDF, switches within 3.21 ``rx_clk12`` cycles
+     - release 1.1, rate-switch bench
    * - Four-state reset
      - no control output unknown after reset, known from 2,511.7 ps
-     - release 1.0, reset bench
+     - release 1.1, reset bench
    * - Scan
-     - 16 of 16 chains shift correctly, 3 lockup latches
-     - release 1.0, scan-shift bench
+     - 16 of 16 chains shift correctly, 21 lockup latches
+     - release 1.1, scan-shift bench
    * - Power, typical corner, ``workload25``
-     - 73.41 mW, of which 54.33 mW in the SRAMs (estimate), 7.48 mW in the clock network and
+     - 73.52 mW, of which 54.32 mW in the SRAMs (estimate), 7.65 mW in the clock network and
        1.58 mW leakage
-     - release 1.0
+     - release 1.1
    * - Static IR drop from the M9 pins, typical corner
-     - VDD 1.87% (13.1 mV), VSS 1.28%, limit 2.5% (estimate); 9.52% on route 5
-     - release 1.0
+     - VDD 1.87% (13.1 mV), VSS 1.28%, limit 2.5% (estimate)
+     - release 1.1
