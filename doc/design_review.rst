@@ -497,7 +497,7 @@ every mode and corner. Every cover below was run on release 1.1 (run record of r
      - The stage table of the new tree at the tree stage, at the global route and on the
        extracted database, against the budget (run record of release 1.1)
      - Run, budget missed: the gate stage of the latest sink is 42.2 ps at the tree stage,
-       61.8 ps at the global route and 56.5 ps extracted, against 45 ps, at the
+       61.8 ps at the global route and 57.5 ps extracted, against 45 ps, at the
        burst-control gate, which drives eight branch buffers over 113 by 73 um; the other
        gates' stages are within it
    * - DR-15
@@ -510,7 +510,7 @@ every mode and corner. Every cover below was run on release 1.1 (run record of r
        49.7 ps for 147 um. The west gates then lead the east ones by about 50 ps, not 80.
      - The same stage table (run record of release 1.1)
      - Run, budget missed: the spine with its tap buffer is 221.9 ps at the tree stage,
-       142.0 ps at the global route and 129.1 ps extracted, against 105 ps; the tap, a
+       142.0 ps at the global route and 129.2 ps extracted, against 105 ps; the tap, a
        stage the budget does not have, is about 30 ps of it
    * - DR-16
      - In ``scan_shift`` the ``mac_clk`` and ``ldpc_clk`` pins are outputs whose hold
@@ -527,9 +527,11 @@ every mode and corner. Every cover below was run on release 1.1 (run record of r
      - Sign-off output hold in ``scan_shift`` at the slow and fast corners (slack check),
        and the clock report's forwarded-clock margins for both pins (``make
        clock-report``), on the release 1.1 database
-     - Partly met: sign-off's output hold passes in every mode; the clock report fails
-       ``mac_clk`` at the fast corner, 17.1 ps after the mean (17.6 ps in scan_shift)
-       against 18 ps, and passes ``ldpc_clk`` (21.1 ps)
+     - Met: sign-off's output hold passes in every mode, and the clock report passes both
+       pins at every corner. The closest are ``ldpc_clk`` at 20.1 ps after the mean at the
+       fast corner (20.5 ps in scan_shift) and ``mac_clk`` at 25.5 ps (26.0 ps). A first
+       release 1.1 build, padded to 28 ps at the tree stage, left ``mac_clk`` 17.1 ps
+       after the mean at the fast corner, and the padding is now 40 ps
    * - DR-17
      - The port-register guard used the wrong mean. The command's port budgets and
        port-register window count from the mean clock arrival over all of the clock's
@@ -543,7 +545,7 @@ every mode and corner. Every cover below was run on release 1.1 (run record of r
        way, and the rule for adding delay is keyed to it.
      - The clock report (``make clock-report``) and sign-off's clocks check, on the same
        release 1.1 database
-     - Met: port registers within 20.8 ps of the all-register mean at every corner in
+     - Met: port registers within 21.9 ps of the all-register mean at every corner in
        both functional modes (clock report), and sign-off's clocks check passes
    * - DR-18
      - The plan's PHY input hold margin of 7 ps (40 ps less 25 ps less 8 ps at 25G) was
@@ -555,4 +557,4 @@ every mode and corner. Every cover below was run on release 1.1 (run record of r
      - Sign-off input hold at the fast corner in ``func_25g`` and ``func_12g5`` (slack
        check), on the release 1.1 database
      - Met: sign-off's hold check passes at the fast corner in both functional modes
-       (worst +1.99 ps)
+       (worst +2.19 ps)

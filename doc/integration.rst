@@ -9,12 +9,11 @@ interface specification, and the sizes and budgets behind the figures below are 
 the plan.
 
 This note describes release 1.1. The sign-off command gives SIGNOFF PASS on its database,
-and ``core_clk`` meets the specification's insertion and skew targets at every corner. One
-of the project's own checks fails, since at the fast corner ``mac_clk`` reaches its pin
-too soon after the port reference (see `Clock tree`_). The measured clock figures are in
+``core_clk`` meets the specification's insertion and skew targets at every corner, and
+every one of the project's own checks passes. The measured clock figures are in
 the table under `Clock tree`_ and the other results under `Measured figures`_ at the end,
 each with the run that gave it. Both tables come from release 1.1, the
-``make -j4 signoff`` at commit RELEASE_COMMIT and the checks run on its database. The SRAM
+``make -j4 signoff`` at commit 22c6fee and the checks run on its database. The SRAM
 views are typical-only models, so every figure whose path or power goes through an SRAM is
 an estimate, and the table marks each one.
 
@@ -173,68 +172,67 @@ hold uncertainty and 10 ps of margin), in the functional modes and in ``scan_shi
      - ``mac_clk`` after it
      - ``ldpc_clk`` after it
    * - ``func_25g``, slow
-     - 343.1 ps
-     - 49.9 ps
-     - 288.8 ps
-     - 24.7 ps
-     - 23.3 ps
+     - 344.5 ps
+     - 51.5 ps
+     - 288.9 ps
+     - 38.7 ps
+     - 22.2 ps
    * - ``func_25g``, typical
-     - 271.9 ps
-     - 41.1 ps
-     - 226.3 ps
-     - 20.1 ps
-     - 22.3 ps
+     - 273.4 ps
+     - 43.1 ps
+     - 226.5 ps
+     - 30.5 ps
+     - 21.3 ps
    * - ``func_25g``, fast
-     - 236.0 ps
-     - 41.6 ps
-     - 193.6 ps
-     - 17.1 ps
-     - 21.1 ps
-   * - ``func_12g5``, slow
-     - 343.2 ps
-     - 49.9 ps
-     - 289.9 ps
-     - 24.7 ps
-     - 23.3 ps
-   * - ``func_12g5``, typical
-     - 272.4 ps
-     - 41.1 ps
-     - 227.6 ps
+     - 237.5 ps
+     - 43.7 ps
+     - 193.8 ps
+     - 25.5 ps
      - 20.1 ps
-     - 22.3 ps
+   * - ``func_12g5``, slow
+     - 344.5 ps
+     - 51.5 ps
+     - 290.0 ps
+     - 38.7 ps
+     - 22.2 ps
+   * - ``func_12g5``, typical
+     - 273.9 ps
+     - 43.1 ps
+     - 227.7 ps
+     - 30.5 ps
+     - 21.3 ps
    * - ``func_12g5``, fast
-     - 236.6 ps
-     - 41.6 ps
-     - 195.0 ps
-     - 17.1 ps
-     - 21.1 ps
+     - 238.2 ps
+     - 43.7 ps
+     - 195.1 ps
+     - 25.5 ps
+     - 20.1 ps
    * - ``scan_shift``, slow
      - not measured
      - not measured
      - 391.6 ps
-     - 24.9 ps
-     - 23.6 ps
+     - 38.9 ps
+     - 22.4 ps
    * - ``scan_shift``, typical
      - not measured
      - not measured
      - 310.2 ps
-     - 20.5 ps
-     - 22.7 ps
+     - 30.9 ps
+     - 21.7 ps
    * - ``scan_shift``, fast
      - not measured
      - not measured
      - 268.0 ps
-     - 17.6 ps
-     - 21.5 ps
+     - 26.0 ps
+     - 20.5 ps
 
 The figures come from release 1.1's clock report on the final database with its extracted
 parasitics. Insertion is the latest sink and skew the spread between the earliest and the
 latest. The clock report measures them in the functional modes only, so for ``scan_shift``
-they are not measured in this build. At the fast corner ``mac_clk`` falls short of its
-18 ps in every mode, and the clock report fails there. Its lead is made of delay cells,
-which shrink at the fast corner with everything else, while the tree is padded on a
-slow-corner estimate. The sign-off command's hold checks, at the output pins as elsewhere,
-still pass in every mode at the fast corner (see the table of measured figures).
+they are not measured in this build. The forwarded clocks are padded at the tree stage
+to 40 ps after the reference on a slow-corner estimate. ``mac_clk``'s lead is mostly delay
+cells, which shrink at the fast corner, so it keeps 25.5 ps there. ``ldpc_clk``'s lead is
+mostly the wire to the east edge, and it is the closer of the two at 20.1 ps.
 
 Forwarded clocks
 ----------------
@@ -243,7 +241,7 @@ Forwarded clocks
 the tree's ungated branch. Both leave the tree at the leaf level, through the RTL's own
 forwarded-clock buffers (``u_clocks.u_mac_clk`` and ``u_clocks.u_ldpc_clk``) under one
 branch buffer, and each reaches its pin through an output buffer. ``mac_clk`` also passes
-one delay buffer. No clock gate lies on their path, so they run whenever ``core_clk`` runs,
+two delay buffers. No clock gate lies on their path, so they run whenever ``core_clk`` runs,
 with or without an open window. ``core_clk`` runs from ``rx_clk25`` for 25G bursts and from
 ``rx_clk12`` for 12.5G bursts, and it stops for up to 8 ``rx_clk12`` cycles (about 16 ns)
 while the block switches between them. Every port on the MAC and decoder sides is launched
@@ -257,7 +255,7 @@ lost and no stream word is sent. A MAC that runs its scheduler on a clock of its
 its own crossing behind the interface registers, for example an asynchronous FIFO.
 
 At the pin load used for the models, each forwarded clock's rising edge leaves the block
-between about 223 ps (fast corner) and 330 ps (slow corner) after the rate clock's edge at
+between about 227 ps (fast corner) and 345 ps (slow corner) after the rate clock's edge at
 the block's pin. Its falling edge comes later than its rising edge, so the high phase at
 the pin is longer than the rate clock's. Both figures are in the table of measured
 figures, and no port uses the falling edge. In chip timing, each forwarded clock is a
@@ -609,7 +607,7 @@ Measured figures
 ----------------
 
 Each figure names the run that gave it. Release 1.1 is the ``make -j4 signoff`` at commit
-RELEASE_COMMIT, with the sign-off command, the clock report, the hand-off views and the
+22c6fee, with the sign-off command, the clock report, the hand-off views and the
 own checks run on its database. An estimate rests on the SRAMs' typical-only views.
 
 .. list-table::
@@ -623,39 +621,39 @@ own checks run on its database. An estimate rests on the SRAMs' typical-only vie
      - 285.12 x 144.72 um (41,262.6 um2), core 280.80 x 140.40 um
      - release 1.1
    * - Cells, area
-     - 60,493 placed cells, 10,153.6 um2 of cells and 11,499.2 um2 of macros
+     - 60,505 placed cells, 10,154.5 um2 of cells and 11,499.2 um2 of macros
      - release 1.1
    * - Setup slack, slow corner
-     - func_25g +12.29 ps, func_12g5 +180.2 ps, scan_shift +294.3 ps
+     - func_25g +15.15 ps, func_12g5 +179.8 ps, scan_shift +278.4 ps
      - release 1.1
    * - Hold slack, fast corner
-     - met in all three modes, worst +1.99 ps (the same in every mode)
+     - met in all three modes, worst +2.19 ps (the same in every mode)
      - release 1.1
    * - Setup and hold slack of the hand-off SDC with the netlist and SPEF, slow corner
-     - func_25g +12.3 and +24.3 ps; func_12g5 +180.2 and +24.3 ps; scan_shift +294.1 and
-       +17.6 ps
+     - func_25g +15.2 and +25.4 ps; func_12g5 +179.8 and +25.4 ps; scan_shift +278.2 and
+       +17.2 ps
      - release 1.1
    * - Interface margin beyond the budget, func_25g, slow corner, setup and hold
-     - ``phy_data`` 294.2 and 111.8 ps; MAC inputs 70.0 and 217.4 ps; MAC outputs 129.3 and
-       94.3 ps; LDPC outputs 337.7 and 47.2 ps; AXI inputs 760.0 and 36.3 ps; AXI outputs
-       653.0 and 149.4 ps
+     - ``phy_data`` 293.5 and 111.0 ps; MAC inputs 54.3 and 230.0 ps; MAC outputs 142.0 and
+       79.7 ps; LDPC outputs 336.2 and 48.4 ps; AXI inputs 759.8 and 36.3 ps; AXI outputs
+       652.9 and 149.3 ps
      - release 1.1
    * - Interface margin beyond the budget, func_12g5, slow corner, setup
-     - ``phy_data`` 864.2 ps; MAC inputs 490.0 ps; MAC outputs 549.3 ps; LDPC outputs
-       857.7 ps
+     - ``phy_data`` 863.4 ps; MAC inputs 474.3 ps; MAC outputs 562.0 ps; LDPC outputs
+       856.2 ps
      - release 1.1
    * - ``aclk`` register arrival from its pin, mean
-     - 103.6 ps slow, 78.0 ps typical, 64.9 ps fast
+     - 103.7 ps slow, 78.2 ps typical, 65.0 ps fast
      - release 1.1, sign-off command
    * - Forwarded clocks' falling edge after their rising edge's latency, func_25g, late
-     - ``mac_clk`` 24.9 ps slow, 16.1 ps typical, 11.5 ps fast; ``ldpc_clk`` 25.0, 17.7 and
-       13.6 ps
+     - ``mac_clk`` 26.5 ps slow, 16.7 ps typical, 11.6 ps fast; ``ldpc_clk`` 25.0, 17.6 and
+       13.4 ps
      - release 1.1, hand-off models
    * - ``mac_clk`` and ``ldpc_clk`` at the pin's load used for the Liberty models (the
        models' clock paths), func_25g, rising late and early, falling late
-     - ``mac_clk`` 329.8, 275.8 and 354.7 ps slow, 259.9, 218.3 and 276.0 ps typical,
-       223.0, 187.3 and 234.5 ps fast; ``ldpc_clk`` 329.3, 275.6 and 354.3 ps slow,
-       263.1, 221.4 and 280.8 ps typical, 228.0, 191.9 and 241.6 ps fast
+     - ``mac_clk`` 344.9, 289.0 and 371.4 ps slow, 271.2, 228.2 and 287.9 ps typical,
+       232.1, 195.2 and 243.7 ps fast; ``ldpc_clk`` 328.2, 274.5 and 353.2 ps slow,
+       262.2, 220.5 and 279.8 ps typical, 227.2, 191.0 and 240.6 ps fast
      - release 1.1, hand-off models
    * - Rate switch
      - every core_clk phase at least 501.3 ps with the slow SDF and 501.5 ps with the

@@ -50,3 +50,6 @@ grt-11,1be70fa,grt,func_25g,-0.2,-0.2,-1.6,0,,10143.7,60375,release-1.1.rst
 route-11,1be70fa,route,func_25g,,,,,0,10143.7,60375,release-1.1.rst
 eco-11,2b37ab5,eco,func_25g,12.3,0.0,2.0,,0,10153.6,60493,release-1.1.rst
 signoff-11,2b37ab5,signoff,func_25g,12.285,0.0,1.989,,0,10154,60493,release-1.1.rst
+route-12,22c6fee,route,func_25g,,,,,0,10143.8,60376,release-1.1.rst
+eco-12,22c6fee,eco,func_25g,15.2,0.0,2.2,,0,10154.5,60505,release-1.1.rst
+signoff-12,22c6fee,signoff,func_25g,15.153,0.0,2.186,,0,10154.5,60505,release-1.1.rst
