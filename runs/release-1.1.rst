@@ -154,6 +154,12 @@ Commit 22c6fee changed only the forwarded clocks' padding, and its release build
 one run from an empty folder. Its ECO took the same single round and split the same three
 nets as the candidate's third attempt.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of 893f149 with an empty HOME gave ``13 passed, 0 failed`` in
+364 s.
+
 Not checked
 -----------
 
