@@ -110,6 +110,10 @@ export ECO_CLOCK_SLEW_PS       := 54
 export ECO_CLOCK_SLEW_LIMIT_PS := 60
 export ECO_CLOCK_BUFFER        := BUFx12f_ASAP7_75t_SL
 export ECO_SLEW_MARGIN         := 60
+# Clock trim ahead of the first round (flow/eco_clock.tcl): sinks later than
+# 345 ps in func_25g at the slow corner, against the specification's 350 ps
+export ECO_CLOCK_SCENE         := func_25g:slow
+export ECO_CLOCK_INSERTION_PS  := 345
 ECO_DIR   := $(BUILD_DIR)/eco
 
 # Sequential views of the ECO
@@ -129,9 +133,9 @@ $(ECO_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
 	sed '$(ECO_LIB_EDIT)' $< > $@
 	@! cmp -s $< $@ || { echo "eco: no ICG clock arc condition found in $<"; rm -f $@; exit 1; }
 
-ECO_FILES := flow/eco.tcl flow/eco_repair.tcl flow/eco_timing.tcl flow/eco_checks.tcl flow/eco_electrical.tcl
+ECO_FILES := flow/eco.tcl flow/eco_repair.tcl flow/eco_timing.tcl flow/eco_checks.tcl flow/eco_electrical.tcl flow/eco_clock.tcl
 ECO_HASH   = $(shell { echo '$(BACKEND_VARS) ROUTE_THREADS=$(ROUTE_THREADS) $(call stage_settings,ECO_ROUNDS ECO_CORNERS ECO_SETUP_SCENES ECO_HOLD_SCENES ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS \
-               ECO_ELECTRICAL_SCENES ECO_CLOCK_SLEW_PS ECO_CLOCK_SLEW_LIMIT_PS ECO_CLOCK_BUFFER ECO_SLEW_MARGIN ECO_LIB_EDIT)'; \
+               ECO_ELECTRICAL_SCENES ECO_CLOCK_SLEW_PS ECO_CLOCK_SLEW_LIMIT_PS ECO_CLOCK_BUFFER ECO_SLEW_MARGIN ECO_CLOCK_SCENE ECO_CLOCK_INSERTION_PS ECO_LIB_EDIT)'; \
                cat $(ROUTE_DIR)/$(DESIGN_NAME).odb $(BACKEND_FILES) $(ECO_FILES); } | sha256sum | cut -d' ' -f1)
 
 $(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/$(DESIGN_NAME).odb FORCE

@@ -339,14 +339,10 @@ proc place_at {inst x y} {
 }
 
 # Regions
-# Units of more than 300 sinks are cut into regions. A gap of more than
+# Units of more than 1,000 sinks are cut into regions. A gap of more than
 # 12 um across the width (a bank between two channels) starts a new region,
 # a region of fewer than 30 sinks joins its nearer neighbour, and a region
-# wider than 60 um or of more than 1,100 sinks is halved at its median. A
-# gate then drives at most four branches over a short span: with units cut
-# only above 1,000 sinks and regions only above 120 um, 16 regions read their
-# latest sink at 357 ps on the estimate below and the syndrome gate 44 ps from
-# its clock pin to its branches, against 347 ps for the 29 regions here.
+# wider than 120 um is halved at its median.
 proc regions {points} {
   set groups {}
   set group {}
@@ -386,7 +382,7 @@ proc regions {points} {
   while {[llength $groups]} {
     set group [lindex $groups 0]
     set groups [lrange $groups 1 end]
-    if {([lindex $group end 1] - [lindex $group 0 1] > 60.0 && [llength $group] >= 60) || [llength $group] > 1100} {
+    if {[lindex $group end 1] - [lindex $group 0 1] > 120.0 && [llength $group] >= 60} {
       set half [expr {[llength $group] / 2}]
       lappend groups [lrange $group 0 [expr {$half - 1}]] [lrange $group $half end]
     } else {
@@ -417,8 +413,8 @@ foreach iterm $ungated_sinks {
 }
 
 # Branch and leaf levels under each region's gate
-# Registers go to leaves of at most 24 within 30 um (30 within 40 um read the
-# latest sink 7 ps later), each SRAM clock pin (25 fF) to a leaf of its own, and leaves to branches of at most 12 within
+# Registers go to leaves of at most 30 within 40 um, each SRAM clock pin
+# (25 fF) to a leaf of its own, and leaves to branches of at most 12 within
 # 80 um. The gate stands at the centre of its branch buffers.
 set leaf_count 0
 set branch_count 0
@@ -439,7 +435,7 @@ foreach gate [concat $root_gates [list $ungated_tap]] {
     $gate swapMaster [master $root_gate_cell]
   }
   set region_index 0
-  set parts [expr {[llength $points] > 300 ? [regions $points] : [list $points]}]
+  set parts [expr {[llength $points] > 1000 ? [regions $points] : [list $points]}]
   foreach region $parts {
     if {$region_index} {
       set driver [odb::dbInst_create $block [$gate getMaster] [$gate getName]_region_$region_index]
@@ -465,7 +461,7 @@ foreach gate [concat $root_gates [list $ungated_tap]] {
         lappend registers $point
       }
     }
-    set leaf_groups [concat [clusters $registers 24 30.0] $leaf_groups]
+    set leaf_groups [concat [clusters $registers 30 40.0] $leaf_groups]
     set leaf_points {}
     foreach group $leaf_groups {
       set leaf [odb::dbInst_create $block [master $tree_buffer_cell] clock_leaf_$leaf_count]
@@ -510,9 +506,8 @@ foreach gate [concat $root_gates [list $ungated_tap]] {
 # Buffers in series east from the mux, evenly spaced up to the farthest
 # gate, and each gate's tap on the net of the stage whose span holds it.
 # Gates to the west come a stage early, and carry delay ahead of them only
-# where a target below asks for it. A trunk split in two, one buffer for
-# each half at the centre of its gates, read the latest sink 8 ps later
-# than these two stages in series.
+# where a target below asks for it. Three stages read 2 ps faster than two
+# at the tree stage and 5 to 10 ps slower at the global route, so two stay.
 set spine_stages 2
 set far_east 0.0
 foreach driver $tree_drivers {
@@ -548,9 +543,9 @@ lappend spine_report [format "farthest gate at %.1f um" $far_east]
 
 # Gate taps
 # Each gate takes its clock through a buffer on the spine's row, level with
-# the gate, which drives the wire to it. An ICGx8DC's clock pin is 5.9 fF,
-# and with each gate's wire on top, the 29 gates would load the spine's two
-# nets with well over 100 fF each.
+# the gate, which drives the wire to it. An ICGx8DC's clock pin is 5.9 fF:
+# with sixteen gates on the spine's two nets, and their wires, the estimate
+# put 150 to 300 ps of wire delay on them.
 set tap_count 0
 foreach driver $tree_drivers {
   set pin [expr {[string match ICG* [[$driver getMaster] getName]] ? [$driver findITerm CLK] : [$driver findITerm A]}]
@@ -822,35 +817,6 @@ foreach net [$block getNets] {
   incr leaf_splits
 }
 detailed_placement
-# Clock nets as clock nets
-# The estimate gives a net the clock wire (M5 and M6) only if its signal type
-# is CLOCK, which the global route sets. Until then the tree's nets took the
-# signal wire, whose resistance is several times the clock layers': release
-# 1.2's spine read 295 ps at the syndrome gate here and 231 ps on the same
-# placement once routed (220 ps extracted), while a gate beside the head read
-# alike in both. The delay below was then set against far gates that came
-# out 60 ps earlier than estimated, and the gate beside the head, padded to
-# meet them, was latest by 14 ps. The core_clk tree's nets, from core_clk down
-# through its buffers, gates and inverters, are marked as clock nets first.
-# The slew limits above were set on the signal wire and stay so.
-set marked 0
-set pending [list $core_clk_net]
-set seen [dict create]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  if {[dict exists $seen $net]} continue
-  dict set seen $net 1
-  $net setSigType CLOCK
-  incr marked
-  foreach iterm [$net getITerms] {
-    set load [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|ICG|INV)} [[$load getMaster] getName]] &&
-        [$load getFirstOutput] ne "NULL" && [[$load getFirstOutput] getNet] ne "NULL"} {
-      lappend pending [[$load getFirstOutput] getNet]
-    }
-  }
-}
 estimate_parasitics -placement
 
 # Late core_clk arrival at a pin in the first scene, in ps
@@ -941,8 +907,10 @@ proc clock_pin {inst} {
 # A gate gets delay buffers ahead of its clock pin only where a target needs
 # them, never on the latest sink's path, and never past that sink:
 # - skew: no sink more than 75 ps ahead of the latest here, in whole buffers
-#   rounded up. With the tree's nets marked as clock nets above, this
-#   estimate read 7 ps above extraction at release 1.2's latest sink;
+#   to the nearest. The estimate here takes the wire slower than the global
+#   route does, and the unpadded east gates gained 50 ps on it against 38 ps
+#   for the padded west ones: padded to 60 ps, the padded sinks were latest
+#   at the global route, 15 ps after the unpadded ones, with 68 ps of skew;
 # - port registers: each phy, mac and ldpc port register at most 15 ps ahead
 #   of the mean over all core_clk registers (25 ps at sign-off);
 # - forwarded clocks: each port buffer's output at least 40 ps after that mean
@@ -951,7 +919,9 @@ proc clock_pin {inst} {
 #   delay cells shrinks with them at the fast one: release 1.1's mac_clk read
 #   +29.4 ps here (one delay buffer) and +17.1 ps extracted at the fast corner,
 #   where a delay buffer gives about 11 ps against 18. At 40 ps it gets one
-#   more.
+#   more. ldpc_clk read +46.7 ps here and +21.1 ps extracted at the fast corner,
+#   its lead being mostly the wire to the east edge, which this estimate takes
+#   slower than extraction; it needs none.
 set delay_cell [master BUFx2_ASAP7_75t_SL]
 set forward_lead 40.0
 set delay_step 18.0
@@ -1038,7 +1008,7 @@ for {set round 0} {$round < 6} {incr round} {
         set reason "port register [file dirname $name]"
       }
     }
-    set steps [expr {min(int(ceil($need / $delay_step)), int(floor(($room - 5.0) / $delay_step)))}]
+    set steps [expr {min(int(round($need / $delay_step)), int(floor(($room - 5.0) / $delay_step)))}]
     if {$steps > 0} {
       add_delay [driver_pin $driver] $steps
       lappend delay_report [format "round %d: %d delay buffers ahead of %s for %s (%.1f ps short, %.1f ps of room)" \
@@ -1203,7 +1173,6 @@ puts $report [format "core_clk tree: %d regions, %d branch buffers, %d leaf buff
   [llength $tree_drivers] $branch_count $leaf_count $pads $core_tree_size]
 puts $report "nets held as built: $held_nets"
 puts $report "leaf buffers split: $leaf_splits"
-puts $report "nets marked as clock nets before delay: $marked"
 foreach line [concat $head_report $sync_report $region_report $spine_report $delay_report $sram_report] {
   puts $report $line
 }

@@ -1,7 +1,7 @@
 # Timing ECO on the routed bsync (openroad flow/eco.tcl)
 #
-# Rounds on the route stage's database. A round first times every mode at
-# each corner of ECO_CORNERS with extracted parasitics, one corner a session
+# A clock trim (flow/eco_clock.tcl), then rounds on its database. A round
+# first times every mode at each corner of ECO_CORNERS with extracted parasitics, one corner a session
 # (flow/eco_timing.tcl), and the stage ends when no endpoint has negative
 # slack and no pin is over a slew, capacitance, fanout or clock-pin slew
 # limit. Otherwise it repairs those limits in ECO_ELECTRICAL_SCENES where any
@@ -32,6 +32,18 @@ set spef $out/round0.spef
 file delete $spef
 set lines {}
 set previous ""
+
+# Clock trim, once, on the route stage's extraction at the slow corner
+# (flow/eco_clock.tcl): the timing session extracts the parasitics, and the
+# trim's session routes again the nets it changes. The rounds start on its
+# database.
+file delete $out/clock.before.spef
+session $out/clock.timing.log $flow/eco_timing.tcl [list ECO_INPUT $database \
+  ECO_SPEF $out/clock.before.spef ECO_CORNER slow ECO_TIMING $out/clock.timing.txt]
+session $out/clock.log $flow/eco_repair.tcl [list ECO_INPUT $database ECO_SPEF $out/clock.before.spef \
+  ECO_OUTPUT $out/clock.odb ECO_SCENES $::env(ECO_CLOCK_SCENE) ECO_CHECKS clock]
+set database $out/clock.odb
+set spef $out/clock.spef
 for {set round 0} {1} {incr round} {
 
   # Slack of every mode at each corner
@@ -90,6 +102,9 @@ for {set round 0} {1} {incr round} {
 file copy -force $database $output
 set report [open $out/eco.txt w]
 puts $report [format "runtime %d s, %d repair rounds" [expr {[clock seconds] - $start}] $round]
+set step_report [open $out/clock.txt]
+puts $report "clock trim:\n[string trim [read $step_report]]"
+close $step_report
 for {set repair 1} {$repair <= $round} {incr repair} {
   foreach step [concat [lmap scene $::env(ECO_ELECTRICAL_SCENES) {string cat electrical. [lindex [split $scene :] 1]}] {setup hold}] {
     if {![file exists $out/round$repair.$step.txt]} continue

@@ -2,8 +2,8 @@
 #
 # ECO_INPUT and ECO_SPEF are the routed database and its parasitics,
 # ECO_OUTPUT the database to write, ECO_SCENES the scenes to repair in and
-# ECO_CHECKS the checks (setup, hold or both). Cells that the repair leaves
-# alone stay where they are, and only the nets whose pins changed or moved
+# ECO_CHECKS the checks (setup, hold or both, electrical, or clock). Cells
+# that the repair leaves alone stay where they are, and only the nets whose pins changed or moved
 # are routed again, along the guides that the other nets keep.
 
 set out $::env(BUILD_DIR)/eco
@@ -61,7 +61,7 @@ foreach scene $scenes {
 # round's setup repair could only trade back.
 set checks {}
 foreach check $::env(ECO_CHECKS) {
-  if {$check eq "electrical"} continue
+  if {$check in {electrical clock}} continue
   set worst 1e9
   foreach scene $scenes {
     set slack [sta::worst_slack [expr {$check eq "setup" ? "-max" : "-min"}] -scene $scene]
@@ -79,6 +79,12 @@ lappend lines "checks repaired: [expr {[llength $checks] ? $checks : "none"}]"
 # without the extracted parasitics.
 if {"electrical" in $::env(ECO_CHECKS)} {
   source [file dirname [info script]]/eco_electrical.tcl
+}
+
+# Clock trim on the extracted tree (flow/eco_clock.tcl), in a session of its
+# own ahead of the first round
+if {"clock" in $::env(ECO_CHECKS)} {
+  source [file dirname [info script]]/eco_clock.tcl
 }
 
 # The kept guides can miss a pin of a net that the previous session changed
