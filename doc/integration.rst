@@ -8,17 +8,13 @@ and has its scan pins on the south edge. The ports and registers are specified i
 interface specification, and the sizes and budgets behind the figures below are derived in
 the plan.
 
-This note describes the release 1.2 candidate, the ``make -j4 signoff`` at commit 72db79b
-and the checks run on its database. This layout is not signed off. The sign-off command
-gives SIGNOFF PASS on its database once the record is renewed from it (it first failed
-only ``record``, whose figures came from release 1.1: 84,537 timed endpoints against
-72,972, 23 exceptions against 24 and 586 excepted endpoints against 618). The clock report
-(``make clock-report``) fails two items at the slow corner in both functional modes. The
-``core_clk`` insertion delay is 364.9 ps against the specification's 350 ps, and the PHY
-port registers reach 39.7 ps from the register mean against 25 ps. Every other
-clock-report item passes, including all of them at the typical and fast corners. The
-project's other checks pass: hand-off views, four-state reset, rate switch, scan shift,
-threshold-voltage share and idle power.
+This note describes release 1.2, built by ``make -j4 signoff`` from an empty build folder:
+every stage up to detailed routing at commit 72db79b, and the timing ECO (which now starts
+with a clock trim), finishing, the sign-off command, the clock report, the hand-off views
+and the project's own checks at commit 36f1c3b, whose flow leaves the earlier stages'
+inputs unchanged. The sign-off command gives SIGNOFF PASS (28 passed), and every item of
+the clock report passes at every corner. The project's other checks pass: hand-off views,
+four-state reset, rate switch, scan shift, threshold-voltage share and idle power.
 
 The measured clock figures are in the table under `Clock tree`_ and the other results under
 `Measured figures`_ at the end, each with the run that gave it. The SRAM views are
@@ -155,8 +151,9 @@ buffer stages, routed on M6 and M7. Sixteen tap buffers on the spine feed the tr
 roots, which are fifteen clock gates (ICGx8DC), one for each region of registers, and the
 ungated branch. Under each root there are two buffer levels, a branch and a leaf, down to
 the registers and SRAM clock pins. Six gates, five of them on the spine's first stage, have
-delay buffers ahead of them (25 in all), so that the skew stays inside its target. The
-forwarded clocks have three more.
+delay buffers ahead of them (24 in all), so that the skew stays inside its target. The
+forwarded clocks have three more. The timing ECO's clock trim took one delay buffer off the
+gate of bank 0's west region and moved one leaf of the syndrome gate to a nearer branch.
 
 The specification's targets, 350 ps of insertion delay and 80 ps of skew, count from the
 rate-clock pin to every ``core_clk`` register and SRAM clock pin. The port budgets count
@@ -181,71 +178,71 @@ hold uncertainty and 10 ps of margin), in the functional modes and in ``scan_shi
      - ``mac_clk`` after it
      - ``ldpc_clk`` after it
    * - ``func_25g``, slow
-     - 364.9 ps (target missed)
-     - 70.6 ps
-     - 292.8 ps
-     - 42.7 ps
-     - 42.0 ps
+     - 348.8 ps
+     - 54.4 ps
+     - 292.6 ps
+     - 42.9 ps
+     - 42.2 ps
    * - ``func_25g``, typical
-     - 279.5 ps
-     - 46.7 ps
-     - 229.3 ps
-     - 35.5 ps
-     - 37.9 ps
+     - 273.3 ps
+     - 40.4 ps
+     - 229.1 ps
+     - 35.6 ps
+     - 38.0 ps
    * - ``func_25g``, fast
-     - 243.2 ps
-     - 46.6 ps
-     - 196.0 ps
-     - 30.9 ps
-     - 35.0 ps
+     - 235.9 ps
+     - 39.2 ps
+     - 195.9 ps
+     - 31.0 ps
+     - 35.1 ps
    * - ``func_12g5``, slow
-     - 364.7 ps (target missed)
-     - 70.6 ps
-     - 293.7 ps
-     - 42.7 ps
-     - 42.0 ps
+     - 348.7 ps
+     - 54.4 ps
+     - 293.6 ps
+     - 42.9 ps
+     - 42.2 ps
    * - ``func_12g5``, typical
-     - 280.0 ps
-     - 46.7 ps
-     - 230.4 ps
-     - 35.5 ps
-     - 37.9 ps
+     - 273.7 ps
+     - 40.4 ps
+     - 230.3 ps
+     - 35.6 ps
+     - 38.0 ps
    * - ``func_12g5``, fast
-     - 243.8 ps
-     - 46.6 ps
-     - 197.3 ps
-     - 30.9 ps
-     - 35.0 ps
+     - 236.5 ps
+     - 39.2 ps
+     - 197.2 ps
+     - 31.0 ps
+     - 35.1 ps
    * - ``scan_shift``, slow
      - not measured
      - not measured
-     - 394.8 ps
-     - 43.0 ps
-     - 42.3 ps
+     - 394.6 ps
+     - 43.2 ps
+     - 42.4 ps
    * - ``scan_shift``, typical
      - not measured
      - not measured
-     - 312.0 ps
-     - 36.0 ps
-     - 38.4 ps
+     - 311.9 ps
+     - 36.1 ps
+     - 38.5 ps
    * - ``scan_shift``, fast
      - not measured
      - not measured
-     - 269.2 ps
-     - 31.5 ps
-     - 35.6 ps
+     - 269.1 ps
+     - 31.6 ps
+     - 35.7 ps
 
-The figures come from the release 1.2 candidate's clock report on the final database with
-its extracted parasitics. Insertion is the latest sink and skew the spread between the
+The figures come from release 1.2's clock report on the final database with its extracted
+parasitics. Insertion is the latest sink and skew the spread between the
 earliest and the latest. The clock report measures them in the functional modes only, so
 for ``scan_shift`` they are not measured in this build. The forwarded clocks are padded at
 the tree stage to 40 ps after the reference on a slow-corner estimate. ``mac_clk``'s lead
 rests more on delay cells, which shrink at the fast corner, so it is the closer of the two
-there at 30.9 ps.
+there at 31.0 ps. At the slow corner the insertion is 1.2 ps inside its target.
 
 The clock report also holds the port registers of each interface to 25 ps from the port
-reference. The MAC and LDPC port registers meet it at every corner, and the PHY port
-registers miss it at the slow corner.
+reference. Every interface meets it at every corner; the PHY port registers are 0.1 ps
+inside it at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -256,24 +253,24 @@ registers miss it at the slow corner.
      - MAC port registers
      - LDPC port registers
    * - Slow
-     - 39.7 ps (limit missed)
-     - 19.6 ps
-     - 13.4 ps
+     - 24.9 ps
+     - 19.5 ps
+     - 13.6 ps
    * - Typical
-     - 22.0 ps
-     - 13.4 ps
-     - 14.7 ps
+     - 10.8 ps
+     - 13.5 ps
+     - 14.8 ps
    * - Fast
-     - 11.5 ps
-     - 17.1 ps
-     - 16.5 ps
+     - 2.5 ps
+     - 17.2 ps
+     - 16.7 ps
 
-Both misses come from one register. The latest sink and the PHY port register farthest from
-the mean is ``u_buffer.g_bank[0].u_bank.wr_data[62]_reg``, in the region of
-``u_clocks.u_gate_in.u_cell_region_4``. The tree stage padded that gate with nine delay
-buffers on its placement estimate, and on the routed layout its registers are the latest in
-the tree. The sign-off command's own window on the port registers is wider (50 ps in
-``func_25g`` and 100 ps in ``func_12g5``) and passes.
+The latest sink and the PHY port register farthest from the mean at the slow corner is
+``u_buffer.g_bank[0].u_bank.wr_data[62]_reg``, in the region of
+``u_clocks.u_gate_in.u_cell_region_4`` beside the clock head. The tree stage gave that gate
+nine delay buffers on its placement estimate, and the clock trim took one off, which
+brought the region 16 ps earlier. The sign-off command's own window on the port registers
+is wider (50 ps in ``func_25g`` and 100 ps in ``func_12g5``) and passes.
 
 Forwarded clocks
 ----------------
@@ -658,9 +655,12 @@ What was not checked
 Measured figures
 ----------------
 
-Each figure names the run that gave it. The release 1.2 candidate is the
-``make -j4 signoff`` at commit 72db79b, with the sign-off command, the clock report, the
-hand-off views and the own checks run on its database. An estimate rests on the SRAMs'
+Each figure names the run that gave it. Release 1.2 is the ``make -j4 signoff`` described
+at the top of this note (stages up to detailed routing at 72db79b, the timing ECO and
+everything after it at 36f1c3b), with the sign-off command, the clock report, the hand-off
+views and the own checks run on its database. Rows marked "candidate" were read on the
+release 1.2 candidate (72db79b, before the clock trim) and not measured again; the trim
+changed only ``core_clk`` tree nets and the ECO's repairs. An estimate rests on the SRAMs'
 typical-only views.
 
 .. list-table::
@@ -671,73 +671,74 @@ typical-only views.
      - Value
      - Run
    * - Sign-off command
-     - SIGNOFF PASS, 28 passed, with the record renewed from this database (``record``
-       had failed on the figures recorded from release 1.1)
-     - release 1.2 candidate, ``signoff run --record``
+     - SIGNOFF PASS, 28 passed; ``record`` passed against the record renewed from the
+       candidate's database
+     - release 1.2, ``signoff run``
    * - Clock report
-     - 50 of 54 items pass. At the slow corner in both functional modes, the ``core_clk``
-       insertion (364.9 ps, limit 350 ps) and the PHY port registers (39.7 ps from the
-       mean, limit 25 ps) miss.
-     - release 1.2 candidate
+     - 54 of 54 items pass; insertion 348.8 ps and PHY port registers 24.9 ps from the mean
+       at the slow corner, the closest to their limits (350 and 25 ps)
+     - release 1.2
    * - Outline, die and core
      - 285.12 x 144.72 um (41,262.6 um2), core 280.80 x 140.40 um
-     - release 1.2 candidate
+     - release 1.2
    * - Cells, area
-     - 60,823 placed cells, 10,250.1 um2 of cells and 11,499.2 um2 of macros
-     - release 1.2 candidate
+     - 60,765 placed cells, 10,245.9 um2 of cells and 11,499.2 um2 of macros
+     - release 1.2
    * - Setup slack, slow corner
-     - func_25g +12.36 ps, func_12g5 +176.2 ps, scan_shift +138.0 ps
-     - release 1.2 candidate
+     - func_25g +12.37 ps (sign-off command), func_12g5 +176.2 ps and scan_shift +137.3 ps
+       (hand-off SDC)
+     - release 1.2
    * - Hold slack, fast corner
-     - met in all three modes, worst +8.73 ps (the same in every mode)
-     - release 1.2 candidate
+     - met in all three modes, worst +5.02 ps
+     - release 1.2, sign-off command
    * - Setup and hold slack of the hand-off SDC with the netlist and SPEF, slow corner
-     - func_25g +12.4 and +28.3 ps, func_12g5 +176.2 and +28.3 ps, scan_shift +138.0 and
+     - func_25g +12.4 and +28.3 ps, func_12g5 +176.2 and +28.3 ps, scan_shift +137.3 and
        +28.3 ps
-     - release 1.2 candidate
+     - release 1.2
    * - Interface margin beyond the budget, func_25g, slow corner, setup and hold
-     - ``phy_data`` 308.6 and 110.5 ps, MAC inputs 84.4 and 190.5 ps, MAC outputs 140.2 and
+     - ``phy_data`` 324.9 and 108.3 ps, MAC inputs 84.4 and 190.5 ps, MAC outputs 140.2 and
        63.7 ps, LDPC outputs 294.4 and 52.9 ps, AXI inputs 765.2 and 33.9 ps, AXI outputs
        631.5 and 192.7 ps
-     - release 1.2 candidate, hand-off SDC
+     - release 1.2, hand-off SDC
    * - Interface margin beyond the budget, func_12g5, slow corner, setup
-     - ``phy_data`` 878.6 ps, MAC inputs 504.4 ps, MAC outputs 560.2 ps, LDPC outputs
+     - ``phy_data`` 897.2 ps, MAC inputs 504.4 ps, MAC outputs 560.2 ps, LDPC outputs
        814.4 ps
-     - release 1.2 candidate, hand-off SDC
+     - release 1.2, hand-off SDC
    * - ``aclk`` register arrival from its pin, mean
      - 102.4 ps slow, 77.0 ps typical, 64.0 ps fast
-     - release 1.2 candidate, sign-off command
+     - candidate, sign-off command
    * - Forwarded clocks' falling edge after their rising edge's latency, func_25g, late
      - ``mac_clk`` 26.1 ps slow, 17.1 ps typical, 12.2 ps fast, ``ldpc_clk`` 26.9, 19.0 and
        14.4 ps
-     - release 1.2 candidate, hand-off models
+     - candidate, hand-off models
    * - ``mac_clk`` and ``ldpc_clk`` at the pin's load used for the Liberty models (the
        models' clock paths), func_25g, rising late and early, falling late
      - ``mac_clk`` 353.8, 296.5 and 379.9 ps slow, 279.9, 235.6 and 297.0 ps typical,
        240.5, 202.6 and 252.7 ps fast. ``ldpc_clk`` 353.5, 296.7 and 380.4 ps slow,
        283.0, 238.6 and 302.0 ps typical, 245.4, 207.1 and 259.8 ps fast.
-     - release 1.2 candidate, hand-off models
+     - candidate, hand-off models (release 1.2's models give the same ``mac_clk`` rising
+       late figures, 353.8, 279.9 and 240.5 ps)
    * - Rate switch
-     - every core_clk phase at least 501.3 ps with the slow SDF and 501.5 ps with the
-       fast SDF, switches within 3.21 ``rx_clk12`` cycles
-     - release 1.2 candidate, rate-switch bench
+     - every core_clk phase at least 501.3 ps, switches within 3.25 ``rx_clk12`` cycles
+       (slow and fast SDF)
+     - release 1.2, rate-switch bench
    * - Four-state reset
      - no control output unknown after reset, known from 2,511.7 ps
-     - release 1.2 candidate, reset bench
+     - release 1.2, reset bench
    * - Scan
      - 16 of 16 chains shift correctly, 22 lockup latches, the 19 falling-edge scan flops
        on chain 2
-     - release 1.2 candidate, scan-shift bench
+     - release 1.2, scan-shift bench
    * - Idle standard-cell power, typical corner
-     - 2.755 mW of 19.700 mW at full load (13.98%), limit 15%
-     - release 1.2 candidate, idle-power check
+     - 2.734 mW of 19.677 mW at full load (13.90%), limit 15%
+     - release 1.2, idle-power check
    * - SLVT share
-     - 1,803 of 60,823 cells (2.96%), limit 35%
-     - release 1.2 candidate, threshold-voltage check
+     - 1,802 of 60,765 cells (2.97%), limit 35%
+     - release 1.2, threshold-voltage check
    * - Power, typical corner, ``workload25``
-     - 73.93 mW, of which 54.29 mW in the SRAMs (estimate), 7.88 mW in the clock network and
+     - 73.91 mW, of which 54.29 mW in the SRAMs (estimate), 7.88 mW in the clock network and
        1.60 mW leakage
-     - release 1.2 candidate
+     - release 1.2
    * - Static IR drop from the M9 pins, typical corner
      - VDD 1.87% (13.1 mV), VSS 1.28%, limit 2.5% (estimate)
-     - release 1.2 candidate
+     - release 1.2

@@ -612,13 +612,23 @@ its budget in the trials recorded in the run records (clock tree, second plan).
 - The router gives the clock layers to every net above the leaves, so the spine's two nets
   alone are routed again on M6 and M7 at the end of global routing.
 - Delay for skew is added at the tree stage in whole BUFx2 buffers ahead of a gate's tap.
-  The placement estimate there takes wire slower than the global route does, so unpadded
-  wire-heavy paths gain on padded ones later. The tree stage therefore pads only the gates
+  The placement estimate there takes wire slower than the global route does, since the
+  tree's nets count as signal nets until the global route marks them as clock nets and the
+  estimate gives them the signal wire, so unpadded wire-heavy paths gain on padded ones
+  later. The tree stage therefore pads only the gates
   more than 75 ps ahead of the latest sink. Port registers are padded to within 15 ps of the
   register mean and the forwarded-clock buffers to 40 ps after it. The port window leaves
   10 ps to its sign-off figure. The forwarded clocks' 40 ps is judged at the slow corner,
   where release 1.1's tree (padded to 28 ps) left mac_clk 17.1 ps after the mean at the
   fast corner against 18: a lead made of delay cells shrinks with them there.
+- The timing ECO starts with a clock trim on the routed tree, timed on extraction in
+  ``func_25g`` at the slow corner. A gate whose sinks come later than 345 ps loses delay
+  buffers nearest its clock pin until they do, as long as its port registers stay within
+  15 ps ahead of the register mean, and in a gate without delay buffers a late leaf moves
+  to the branch of its gate nearest to it. Release 1.2's layout needed one buffer off
+  bank 0's west gate, whose region lies beside the clock head and had got nine on the
+  estimate, and one leaf of the syndrome gate moved from a branch 48.6 um away to one
+  11.4 um away.
 
 Each bank was to be clocked no later than its channel registers. The SRAM model asks for
 50 ps of hold on every input, and a bank clocked after its registers needs that much more

@@ -57,3 +57,5 @@ grt-13,72db79b,grt,func_25g,2.6,0.0,,0,,,,release-1.2.rst
 route-13,72db79b,route,func_25g,2.1,0.0,,,0,10232.7,60607,release-1.2.rst
 eco-13,72db79b,eco,func_25g,12.4,0.0,8.7,,0,10250.1,60823,release-1.2.rst
 signoff-13,72db79b,signoff,func_25g,12.36,0.0,8.732,,0,10250,60823,release-1.2.rst
+eco-14,36f1c3b,eco,func_25g,12.4,0.0,5.0,,0,10245.9,60765,release-1.2.rst
+signoff-14,36f1c3b,signoff,func_25g,12.366,0.0,5.021,,0,10246,60765,release-1.2.rst
