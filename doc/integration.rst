@@ -8,11 +8,11 @@ and has its scan pins on the south edge. The ports and registers are specified i
 interface specification, and the sizes and budgets behind the figures below are derived in
 the plan.
 
-This note describes release 1.2, built by ``make -j4 signoff`` from an empty build folder:
-every stage up to detailed routing at commit 72db79b, and the timing ECO (which now starts
-with a clock trim), finishing, the sign-off command, the clock report, the hand-off views
-and the project's own checks at commit 36f1c3b, whose flow leaves the earlier stages'
-inputs unchanged. The sign-off command gives SIGNOFF PASS (28 passed), and every item of
+This note describes release 1.2, built in a fresh clone with an empty build folder:
+``make -j4 signoff`` at commit 72db79b built every stage, and ``make -j4 signoff`` at commit
+36f1c3b, whose flow leaves the earlier stages' inputs unchanged, then ran the timing ECO
+(which now starts with a clock trim), finishing, the sign-off command, the clock report,
+the hand-off views and the project's own checks again. The sign-off command gives SIGNOFF PASS (28 passed), and every item of
 the clock report passes at every corner. The project's other checks pass: hand-off views,
 four-state reset, rate switch, scan shift, threshold-voltage share and idle power.
 
@@ -655,9 +655,9 @@ What was not checked
 Measured figures
 ----------------
 
-Each figure names the run that gave it. Release 1.2 is the ``make -j4 signoff`` described
-at the top of this note (stages up to detailed routing at 72db79b, the timing ECO and
-everything after it at 36f1c3b), with the sign-off command, the clock report, the hand-off
+Each figure names the run that gave it. Release 1.2 is the build described at the top of this
+note (stages up to detailed routing at 72db79b, the timing ECO and everything after it at
+36f1c3b), with the sign-off command, the clock report, the hand-off
 views and the own checks run on its database. Rows marked "candidate" were read on the
 release 1.2 candidate (72db79b, before the clock trim) and not measured again; the trim
 changed only ``core_clk`` tree nets and the ECO's repairs. An estimate rests on the SRAMs'

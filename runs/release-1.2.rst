@@ -10,7 +10,7 @@ project's clock report and own checks passes.
 The build
 ---------
 
-One ``make -j4 signoff`` in a fresh clone with an empty build folder, in two parts:
+``make -j4 signoff`` twice in one fresh clone that started with an empty build folder:
 
 - at commit 72db79b, on 24 and 25 December from 23:51:03 to 03:36:51 UTC, every stage
   through detailed routing, then the ECO and the checks of the candidate, whose clock

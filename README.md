@@ -27,11 +27,11 @@ the design review with the test or run that covers each case.
 It carries three port repairs in the register bridge and burst control, the shift-table
 enables driven from registers alone, bench cases that fail on the old RTL, `scan_en` timed
 in `scan_shift` through a buffer tree of its own, and a clock trim at the start of the
-timing ECO (record: `runs/release-1.2.rst`). Its build is one `make -j4 signoff` from an
-empty build folder: every stage through detailed routing at commit 72db79b, then the timing
-ECO, finishing, the sign-off command, the clock report, the hand-off views and the own
-checks at commit 36f1c3b, whose flow changes nothing ahead of the ECO (each stage's input
-hash matched). The figures below come from that build.
+timing ECO (record: `runs/release-1.2.rst`). Its build is a fresh clone with an empty
+build folder: `make -j4 signoff` at commit 72db79b built every stage, and `make -j4
+signoff` at commit 36f1c3b, whose flow changes nothing ahead of the ECO (each stage's input
+hash matched), then ran the timing ECO, finishing, the sign-off command, the clock report,
+the hand-off views and the own checks again. The figures below come from that build.
 
 Release 1.1 (commit 22c6fee, `runs/release-1.1.rst`) is the previous signed-off layout,
 with the RTL defects that release 1.2 repairs. Release 1.0 is commit 1c0b4f3.
@@ -142,7 +142,7 @@ commits those records give; no earlier ECO patch or metal change is carried.
 | Record | main figures within 2% of `runs/signoff.csv` | pass (record renewed from the candidate's database) | release 1.2, `signoff run` |
 | Hand-off views | every view read back | pass | `make handoff`, release 1.2 |
 
-Release 1.2 is the `make -j4 signoff` described under Status (`runs/release-1.2.rst`); its
+Release 1.2 is the build described under Status (`runs/release-1.2.rst`); its
 own checks ran on the final database and its SPEF. Figures through an SRAM rest on the SRAMs'
 typical-only views and are estimates.
 
