@@ -53,9 +53,13 @@ The sign-off command on the final database, in the clone, gave::
     figures: ... cell_area_um2=10246 ... power_mw=73.911 period_ns=1 setup_slack_ns=0.012366 hold_slack_ns=0.005021 timed_endpoints=84537 exceptions=23 excepted_endpoints=586 ...
 
 ``record`` passed (20 of 20) against ``runs/signoff.csv``, which the candidate's database
-renewed. The clone has no lock file; the command's run in the checkout on the same
-database, with the lock, is under "Not checked" if it had not ended when this record was
-written.
+renewed. The clone has no lock file. The command run in the checkout on the same database
+(its build folder refilled from the clone's, ``--out`` a folder of its own, 08:05 to 08:30
+UTC) compared the lock too and gave ``SIGNOFF PASS bsync: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults`` with the same figures.
+
+CI dry run at 2b6eb1d: a fresh clone, ``env -i`` with an empty HOME, ``.ci/run``:
+13 passed, 0 failed, 5 min 17 s.
 
 ==========================  =====================================  =====================
 Figure                      Release 1.2                            Release 1.1
@@ -222,6 +226,3 @@ Not checked
 - The hand-off models' forwarded-clock figures other than ``mac_clk``'s rising late edge,
   and the ``aclk`` register arrival, were read on the candidate and not again; the trim
   and the ECO touch no ``aclk`` or forwarded-clock net.
-- ``lock`` is compared only where the lock file is, in the checkout: the command's run
-  there on the same database, with its own output folder, is recorded in the closing
-  note if it ended after this record.

@@ -23,7 +23,7 @@ the design review with the test or run that covers each case.
 
 ## Status
 
-**Release 1.2 is signed off: SIGNOFF PASS (28 passed), and every project check passes.**
+**Release 1.2 is signed off: SIGNOFF PASS (29 passed with the lock compared, in the checkout; 28 in the clone, which has no lock file), and every project check passes.**
 It carries three port repairs in the register bridge and burst control, the shift-table
 enables driven from registers alone, bench cases that fail on the old RTL, `scan_en` timed
 in `scan_shift` through a buffer tree of its own, and a clock trim at the start of the
@@ -114,7 +114,7 @@ commits those records give; no earlier ECO patch or metal change is carried.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`record` passed against the record renewed from the candidate) | release 1.2, `signoff run` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed with the lock compared (`record` passed against the record renewed from the candidate) | release 1.2, `signoff run` in the checkout |
 | Hand-off throughput | at least 25 samples a cycle | 25 | release 1.2 |
 | Detect, hand-off, lock latency | at most 10, 6 and 720 cycles | 9, 5 and 705 | release 1.2 |
 | Mutants caught | 85% all, 70% control | 30 of 30, 17 of 20 (93, 94 and 108 caught by the idle-power check) | `signoff run --only mutants` at 72db79b |
