@@ -4,7 +4,7 @@ Release 1.2: port repairs, a timed scan_en and a clock trim
 Release 1.2 is signed off. Against release 1.1 it carries three RTL repairs at the ports
 and one of the shift-table enables, bench cases that fail on the old RTL, ``scan_en``
 timed in ``scan_shift`` with a buffer tree of its own, and a clock trim at the start of the
-timing ECO. The sign-off command gives SIGNOFF PASS (28 passed) and every item of the
+timing ECO. The sign-off command gives SIGNOFF PASS (29 passed, with the lock) and every item of the
 project's clock report and own checks passes.
 
 The build

@@ -69,7 +69,7 @@ Changed on `main` since release 1.1:
 ![Routed and filled bsync, release 1.2](runs/release-1.2.png)
 
 Closed on release 1.2 (`runs/release-1.2.rst`):
-- Sign-off command: SIGNOFF PASS, 28 passed; setup +12.37 ps (func_25g, slow), hold
+- Sign-off command: SIGNOFF PASS, 29 passed with the lock compared; setup +12.37 ps (func_25g, slow), hold
   +5.02 ps, no electrical miss; 60,765 cells, 10,245.9 um2.
 - Clock report: 54 of 54 items at every corner.
 - `scan_en`: timed in `scan_shift` and met.
