@@ -13,9 +13,9 @@ This note describes release 1.2, built in a fresh clone with an empty build fold
 36f1c3b, whose flow leaves the earlier stages' inputs unchanged, then ran the timing ECO
 (which now starts with a clock trim), finishing, the sign-off command, the clock report,
 the hand-off views and the project's own checks again. The sign-off command gives SIGNOFF
-PASS (29 passed), and every item of
-the clock report passes at every corner. The project's other checks pass: hand-off views,
-four-state reset, rate switch, scan shift, threshold-voltage share and idle power.
+PASS (29 passed), and every item of the clock report passes at every corner. The project's
+other checks pass: hand-off views, four-state reset, rate switch, scan shift,
+threshold-voltage share and idle power.
 
 The measured clock figures are in the table under `Clock tree`_ and the other results under
 `Measured figures`_ at the end, each with the run that gave it. The SRAM views are
