@@ -228,7 +228,10 @@ Review of the revised plan
        FALSE_START is followed by MISSED (cause 2) for the old tag, and any search of the
        later window goes on.
      - ``back_to_back``, a FALSE_START decided after the next window opened, then MISSED
-       (cause 2) and the later burst's DETECT and LOCK
+       (cause 2) and the later burst's DETECT and LOCK. Also two lock checks in flight:
+       the later window detects two cycles before the earlier burst's LOCK, its check
+       keeps the replay that the earlier one lost, and its FALSE_START is replayed to a
+       DETECT and LOCK
      - passed
    * - SR-5
      - A true delimiter that overlaps the false one and ends a few samples after it. The

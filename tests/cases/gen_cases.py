@@ -905,12 +905,35 @@ def back_to_back(taps):
     b = true_burst(run, first, 0x6D, 4, align=14, word=warmup)
     expect += ["DETECT", "DETECT", "LOCK", "TRUNCATED", "LOCK"]
 
+    # Two lock checks in flight, each with its own replay right. A one-codeword burst's
+    # stream has ended when the next window, opened after its codeword 0, detects two
+    # cycles before that burst's LOCK, so the later check starts while the earlier one
+    # waits. The earlier check lost its replay when the later window opened; the later
+    # one keeps it, and when it gives FALSE_START its burst is replayed and locks on the
+    # true delimiter behind the false one. A queue that left the earlier check's right
+    # at its head would refuse that replay and end the later burst with MISSED.
+    a = true_burst(run, burst_end_time(b) + 150, 0x72, 1, align=4, word=20)
+    lock_at = a["first"] + 20 + bm.LATENCY_DETECT + bm.LATENCY_HANDOFF + bm.LATENCY_LOCK
+    first = lock_at - 2 - bm.LATENCY_DETECT - warmup
+    if first <= a["first"] + (a["end"] + bm.CODEWORD_SAMPLES) // 25:
+        raise ValueError(f"{run.name}: window 73 opens inside the codeword before it")
+    b = run.burst(first, 0x73, 4)
+    false_end = warmup * 25 + 19
+    run.delimiter(b, false_end)
+    run.random_data(b, false_end + 1, 40 * 25)
+    true_end = (warmup + 42) * 25 + 8
+    run.delimiter(b, true_end)
+    run.codeword(b, true_end + 1, 1, 3)
+    run.fill(b, (true_end + 1 + bm.CODEWORD_SAMPLES) // 25 + 2)
+    b["end"] = true_end
+    expect += ["DETECT", "DETECT", "LOCK", "FALSE_START", "DETECT", "LOCK"]
+
     # A window that opens over a three-codeword burst's samples and misses after 61
     # words, while that burst's stream still has words to hand off, once after its
     # lock check and once before. The stream must carry the samples that were on
-    # phy_data to its end. SEARCH_LIMIT is cut to 60 while idle, so the rest of the
-    # run is its own epoch.
-    limit_at = burst_end_time(b) + 300
+    # phy_data to its end. SEARCH_LIMIT is cut to 60 while idle, once the replayed
+    # stream before has drained, so the rest of the run is its own epoch.
+    limit_at = burst_end_time(b) + 1000
     run.write(limit_at, REG_SEARCH_LIMIT, 60)
     sync = limit_at + 60
     run.syncs.append(sync)
