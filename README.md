@@ -36,7 +36,15 @@ the hand-off views and the own checks again. The figures below come from that bu
 Release 1.1 (commit 22c6fee, `runs/release-1.1.rst`) is the previous signed-off layout,
 with the RTL defects that release 1.2 repairs. Release 1.0 is commit 1c0b4f3.
 
-Changed on `main` since release 1.1:
+Changed on `main` since release 1.2: the bench only. `back_to_back` now holds two lock
+checks in flight: a window opened after a one-codeword burst's codeword 0 detects two
+cycles before that burst's LOCK, and its own FALSE_START must be replayed to a DETECT and
+LOCK, since its check started after its window opened. With the check queue's head left
+holding the earlier check's replay right when it pops (the earlier check lost that right
+when the later window opened), `back_to_back` fails with MISSED (cause 2) in place of the
+replay's DETECT; the bench had passed with that fault. The RTL and flow are release 1.2's.
+
+Changed on `main` from release 1.1 to release 1.2:
 - RTL: the register bridge's answer fields have no reset and change only before `ack`
   rises, so a core reset no longer turns an answer in flight into OKAY with zero; a
   request stays up through `aresetn` until the core answers, so the next access gets its
@@ -117,8 +125,8 @@ commits those records give; no earlier ECO patch or metal change is carried.
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed with the lock compared (`record` passed against the record renewed from the candidate) | release 1.2, `signoff run` in the checkout |
 | Hand-off throughput | at least 25 samples a cycle | 25 | release 1.2 |
 | Detect, hand-off, lock latency | at most 10, 6 and 720 cycles | 9, 5 and 705 | release 1.2 |
-| Mutants caught | 85% all, 70% control | 30 of 30, 17 of 20 (93, 94 and 108 caught by the idle-power check) | `signoff run --only mutants` at 72db79b |
-| Coverage | 90% lines and branches | 98.98% lines, 97.73% branches | `signoff run --only coverage` at 72db79b |
+| Mutants caught | 85% all, 70% control | 30 of 30, 17 of 20 (93, 94 and 108 caught by the idle-power check) | `signoff run --only mutants` at f5d5925 |
+| Coverage | 90% lines and branches | 98.98% lines, 97.73% branches | `signoff run --only coverage` at f5d5925 |
 | Final cells | about 50,000 | 60,765 (plan corrected to the measured size) | release 1.2 |
 | Outline | die at most 41,263 um2 | 285.12 x 144.72 um, 41,262.6 um2 | release 1.2 |
 | Utilization | 52% at floorplan | 55.5% final | release 1.2 |
