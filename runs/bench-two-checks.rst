@@ -64,5 +64,10 @@ no electrical miss. The clock report passed 54 of 54 items with release 1.2's fi
 In the sign-off command's run, which the clone makes without the lock file, bench (18 of
 18), gate simulation (24 of 24, the synthesis netlist and the final one), coverage,
 mutants, equivalence, crossings, LVS, grid, power, electrical, parasitics, corners, slack
-and macros had passed by 13:58, and RTL, DRC and IR drop by 14:07. The verdict had not
-come by 14:15 UTC.
+and macros had passed by 13:58, and RTL, DRC and IR drop by 14:07. It ended with::
+
+    SIGNOFF PASS bsync: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with release 1.2's figures: setup +12.37 ps, hold +5.02 ps, 10,246 um2, 73.911 mW;
+``record`` passed 20 of 20. The project's own checks on this database were still running
+when this record was last written; they are not reported here.

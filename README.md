@@ -44,7 +44,8 @@ holding the earlier check's replay right when it pops (the earlier check lost th
 when the later window opened), `back_to_back` fails with MISSED (cause 2) in place of the
 replay's DETECT; the bench had passed with that fault. The RTL and flow are release 1.2's.
 A rebuild at f5d5925 from an empty build folder ran the new case on the final netlist
-too (record: `runs/bench-two-checks.rst`).
+too: SIGNOFF PASS (28 passed in the clone, which has no lock file), gate simulation 24 of
+24, clock report 54 of 54, with release 1.2's figures (record: `runs/bench-two-checks.rst`).
 
 Changed on `main` from release 1.1 to release 1.2:
 - RTL: the register bridge's answer fields have no reset and change only before `ack`
